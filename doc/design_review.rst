@@ -1,0 +1,168 @@
+=====================
+Design Review Results
+=====================
+
+1 Scope
+=======
+
+The plan of the egress scheduler was reviewed against its requirements before
+design work, and again later from the plan and requirements alone. Each
+finding below gives the failing case, its severity, the fix taken into the
+specification, and the test or run that covers it. Test names are runs of the
+tile bench (``tb/sched_tile_tb.sv``) or of the block bench
+(``tb/egress_sched_tb.sv``), given by their ``+test`` plusarg. Run names refer
+to records in runs/.
+
+2 Findings
+==========
+
+The findings and their coverage are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The idle clock gate stops the tree with one extracted entry's winner
+       still in the winner register, so a new descriptor in the same slot is
+       extracted before its send time.
+     - serious
+     - Activity holds the stage gates on for five cycles after the last
+       valid slot or insert. The winner register's fresh mark, the credit
+       count and the dequeue output register are on the free clock.
+     - Tile and block ``idle_gaps``, with the assertion that ``deq_valid``
+       is never high in two consecutive cycles.
+   * - R2
+     - One permission signal cannot carry credits across the transport
+       registers: lost as a pulse into an empty tile, or multiplied as a
+       level.
+     - serious
+     - Each credit is forwarded as a pulse and counted in the tile. A winner
+       is extracted only while the count is above zero.
+     - Tile and block ``credit_empty``.
+   * - R3
+     - An output FIFO of eight tags per link would never hold more than one
+       tag once credits are spent in the tile.
+     - minor
+     - Each dequeue link ends in a register. The specification (section 4.2)
+       gives the reason.
+     - Block ``workload`` and ``latency``; the tile bench's assertion on
+       consecutive ``deq_valid``.
+   * - R4
+     - Credits in consecutive cycles give latencies of 10, 11 and 12 cycles.
+     - minor
+     - The latency limit is defined for a single credit at least two cycles
+       after the one before, with an eligible entry waiting (specification
+       section 4.3).
+     - Block ``latency`` (``FIGURE deq_latency_max``, both phases, and the
+       check that the n-th of a burst leaves two cycles after the one
+       before).
+   * - R5
+     - Equal ranks at full rate serve only the lowest slots, and higher
+       slots wait without bound.
+     - minor
+     - Stated as the tie rule and a known limitation (specification section
+       3.2). Arrival order must be encoded in the rank.
+     - Tile and block ``equal_ranks`` (``FIGURE equal_rank_wait_max``).
+   * - R6
+     - A ring read is in flight when ``ring_rst_n`` pulses, and the next
+       request takes the stale acknowledge. After a core reset alone,
+       synchronized acknowledge data is reset asynchronously.
+     - serious
+     - The core side drops an access whose request falls. A new access
+       starts only after the acknowledge has fallen. The acknowledge data
+       register has no reset.
+     - Block ``ring_reset``.
+   * - R7
+     - The tiles leave reset two cycles after the top's link logic, so a
+       transfer in the first cycles after reset reaches a tile in reset.
+     - minor
+     - A ready level holds ``enq_ready``, ``deq_credit_ready`` and the
+       ring's core-ready level low for four cycles after the top runs
+       (specification section 7.1).
+     - Block ``core_reset`` (tiles 0, 3 and 7); tile ``reset``.
+   * - R8
+     - With a 452 x 232 um outline the north row of bump pads overhangs the
+       outline by 3 um.
+     - minor
+     - The outline's width and height are multiples of 50 um and its lower
+       left corner lies on the bump lattice.
+     - The floorplan check in CI compares every bump pad with the outline.
+   * - R9
+     - The loop of the comparator tree does not fit one stage per cycle at
+       the slow corner.
+     - serious
+     - The eligible flag is registered per entry. S1 and S2 give best and
+       runner-up of groups of four and eight, S3 is the exclusion and two
+       levels, S4 the rest.
+     - Trial placement of the tile at the slow corner, paths from the winner
+       register to S3 and back reported in the run record.
+   * - R10
+     - Scan flops swapped in after the outline is fixed raise the starting
+       utilization from 64% to 72%.
+     - serious
+     - Areas, the tile outline and utilization are counted with the scan
+       flops in.
+     - Tile cell area before and after the swap in the run record; the CI
+       floorplan check on the placed tile.
+   * - R11
+     - The size estimate at 128 entries is 15% short of the plan, so the
+       floorplan was drawn for the wrong ENTRIES.
+     - minor
+     - ENTRIES is set from the first synthesis, and the floorplan and outline
+       follow from it.
+     - Cell counts at 128 entries and at the chosen value in the run record.
+   * - R12
+     - Netlist runs of the block bench would hold eight tile netlists, about
+       three times what one level can hold on the sign-off machine.
+     - minor
+     - The tile has its own bench, and its workload run gives the tile's
+       power.
+     - A whole sign-off run of the tile at full size, with its peak memory
+       in the run record (not yet run).
+   * - R13
+     - ``deq_credit`` is a bare pulse. Credits sent just after a core reset
+       are dropped, and credits held across a core reset leave egress and
+       the tile out of step, so the port hangs or overflows.
+     - serious
+     - New output ``deq_credit_ready`` per link, low from reset until the
+       tiles count credits. The count starts at zero, and egress grants its
+       free space again at each rise.
+     - Block ``core_reset`` and ``credit_edges``.
+   * - R14
+     - A descriptor that waits in the enqueue link's FIFO longer than 2^15
+       ticks turns from due to not due before it reaches a tile.
+     - serious
+     - The sticky due test is applied from the cycle after the descriptor is
+       taken at the west edge, in every register that holds it, and the due
+       bit is loaded into the entry's eligible flag.
+     - Block ``long_wait``; tile ``time_wrap`` (``enq_due`` on a descriptor
+       that the tile's own test calls not due).
+   * - R15
+     - A credit that arrives in a winner's second cycle extracts it there,
+       and the next selection returns the same winner, so its tag is sent
+       twice.
+     - serious
+     - A winner is extracted only in its first cycle in the winner register.
+       Without a credit there it is dropped and the next selection decides.
+     - Tile ``late_credit``.
+   * - R16
+     - The ring port has no ready, so a write during a core reset, or a
+       second access while one is in flight, is accepted with nowhere to go.
+     - serious
+     - A core-ready level crosses into ``ring_clk``. While it is low, or an
+       access is in flight, a new access is answered "not executed" to be
+       repeated. Every word gets exactly one reply.
+     - Block ``ring`` and ``core_reset``.
+   * - R17
+     - The tile's supply pins are whole M6 straps, so the drop along M6
+       between the top's M7 crossings is counted at neither level.
+     - serious
+     - The tile's supply pins are short M6 shapes where the M7 straps cross,
+       and the tile column pitch is a multiple of the M7 strap pitch.
+     - The tile's own static IR analysis, fed at those pins (not yet run).

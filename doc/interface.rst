@@ -1,0 +1,204 @@
+===========================
+Egress Scheduler Interface
+===========================
+
+1 Block Ports
+=============
+
+The ports of ``egress_sched`` are listed below. Link ``i`` of a bus takes the
+bits given, and every ``clk`` input and output is registered at the edge of
+the block.
+
+======================  =====  ======  ==========  ====================================================
+Port                    Dir    Width   Clock       Function
+======================  =====  ======  ==========  ====================================================
+``clk``                 in     1                   Core clock, 833 ps (10 ns in ``shift``)
+``rst_n``               in     1       async       Core reset, active low
+``ring_clk``            in     1                   Ring clock, 5 ns (10 ns in ``shift``)
+``ring_rst_n``          in     1       async       Ring reset, active low
+``ts_now``              in     16      clk         Time stamp
+``enq_valid``           in     8       clk         Descriptor valid, one bit a link
+``enq_data``            in     352     clk         Bits 44i+43 to 44i: rank [43:28], send time [27:12], tag [11:0]
+``enq_ready``           out    8       clk         Link can take a descriptor
+``deq_valid``           out    8       clk         Tag valid, one cycle a tag
+``deq_tag``             out    96      clk         Bits 12i+11 to 12i
+``deq_credit``          in     8       clk         One credit a cycle, as a one-cycle pulse
+``deq_credit_ready``    out    8       clk         Link counts credits
+``ring_in_valid``       in     1       ring_clk    Request word valid
+``ring_in_data``        in     32      ring_clk    Request word
+``ring_out_valid``      out    1       ring_clk    Reply word valid
+``ring_out_data``       out    32      ring_clk    Reply word
+``scan_en``             in     1                   Scan shift enable, also the clock gates' test enable
+``scan_in``             in     SCAN    scan        Chain inputs
+``scan_out``            out    SCAN    scan        Chain outputs
+======================  =====  ======  ==========  ====================================================
+
+SCAN is eight times the tile's SCAN_CHAINS plus the top's own chains.
+
+1.1 Enqueue link
+----------------
+
+A descriptor is taken in every cycle in which ``enq_valid[i]`` and
+``enq_ready[i]`` are high together. ``enq_ready[i]`` is a register output. It
+is low while the core is in reset and until four cycles after the core logic
+runs, and otherwise low only while the link's FIFO is nearly full. A
+descriptor that is taken is never dropped, except by a core reset. Its due
+test starts in the cycle after it is taken (specification section 3.1).
+
+1.2 Dequeue link
+----------------
+
+``deq_valid[i]`` is high for one cycle with ``deq_tag[i]`` for each extracted
+descriptor and is never high in two consecutive cycles. A tag leaves only
+against a credit. ``deq_credit[i]`` is taken only while
+``deq_credit_ready[i]`` is high. When ``deq_credit_ready[i]`` rises, the tile
+holds no credit, and egress grants its free space again. Egress holds at most
+63 credits of one link outstanding.
+
+2 Tile Ports
+============
+
+The ports of ``sched_tile`` are listed below. Every input is registered at
+the tile's edge and every output is a register.
+
+=====================  =====  ============  ======================================================
+Port                   Dir    Width         Function
+=====================  =====  ============  ======================================================
+``clk``                in     1             Core clock
+``rst_n``              in     1             Synchronous reset, active low, registered at the edge
+``ts_now``             in     16            Time stamp
+``enq_valid``          in     1             Descriptor valid
+``enq_data``           in     44            Rank [43:28], send time [27:12], tag [11:0]
+``enq_due``            in     1             The descriptor has passed the due test on its way
+``enq_ready``          out    1             At least four slots free (specification section 5.2)
+``deq_valid``          out    1             Tag valid
+``deq_tag``            out    12            Tag
+``deq_credit``         in     1             One credit
+``ring_in_valid``      in     1             Ring frame valid
+``ring_in_data``       in     32            Ring frame
+``ring_out_valid``     out    1             Ring frame valid
+``ring_out_data``      out    32            Ring frame
+``scan_en``            in     1             Scan shift enable
+``scan_in``            in     SCAN_CHAINS   Chain inputs
+``scan_out``           out    SCAN_CHAINS   Chain outputs
+=====================  =====  ============  ======================================================
+
+A descriptor may be presented in cycle ``t+2`` only if ``enq_ready`` was high
+in cycle ``t``, and at most one in each cycle. A cycle in which the registered
+``rst_n`` is low resets the tile, and inputs in such a cycle are ignored.
+
+3 Ring Words
+============
+
+3.1 Request
+-----------
+
+A request word on ``ring_in_data`` has the fields below.
+
+=======  ===========  ===============================================
+Bits     Field        Meaning
+=======  ===========  ===============================================
+31       write        1 write, 0 read
+30:28    tile         Tile index, 0 to 7
+27:24    address      Register address in the tile
+23:16    reserved     Ignored
+15:0     data         Write data; ignored for a read
+=======  ===========  ===============================================
+
+3.2 Reply
+---------
+
+Every request word is answered by exactly one reply word on
+``ring_out_data``, with the fields below.
+
+=======  ===========  ======================================================
+Bits     Field        Meaning
+=======  ===========  ======================================================
+31       write        As requested
+30:28    tile         As requested
+27:24    address      As requested
+23:22    status       01 executed, 10 not executed (repeat the access)
+21:16    zero
+15:0     data         Executed read: the register's value. Otherwise the request's data
+=======  ===========  ======================================================
+
+A word is answered "not executed" in the ring cycle after it is taken when the
+core is not ready, when an access is in flight, or when the previous access's
+handshake has not ended. At most one access is executed at a time, and replies
+of executed accesses come in request order. A requester that waits for each
+reply before the next request sees every access executed once the core is
+ready.
+
+3.3 Tile ring frame
+-------------------
+
+Inside the block, the ring master sends each access round the tile ring as one
+frame of the format below.
+
+=======  ===========  ======================================================
+Bits     Field        Meaning
+=======  ===========  ======================================================
+31       write        As requested
+30:28    hops         Tiles still to pass before the target
+27:24    address      As requested
+23:22    status       00 pending, 01 executed
+21:16    zero
+15:0     data         Write data, or the read value once executed
+=======  ===========  ======================================================
+
+The master sets the hop count to the target's place in the ring order 0, 1, 2,
+3, 7, 6, 5, 4 (tile 7 has hop count 4, tile 4 has 7).
+
+4 Tile Registers
+================
+
+Each tile has the registers below, 16 bits wide. Unlisted addresses read as
+zero and ignore writes.
+
+=======  ==============  ======  ==============================================================
+Address  Name            Access  Function
+=======  ==============  ======  ==============================================================
+0x0      OCCUPANCY       RO      Number of valid slots
+0x1      CREDITS         RO      Credit count
+0x2      ENQ_COUNT       RW      Descriptors written into slots, wraps at 2^16; a write loads it
+0x3      DEQ_COUNT       RW      Tags extracted, wraps at 2^16; a write loads it
+0x4      SCRATCH         RW      No function
+0x5      ENTRIES         RO      The tile's ENTRIES
+=======  ==============  ======  ==============================================================
+
+Every register resets to zero, ENTRIES aside. A write to ENQ_COUNT or
+DEQ_COUNT in a cycle in which the count would also step loads the written
+value, and that step is lost.
+
+5 Requests That Meet
+====================
+
+The outcome of requests that can meet on one slot, register or link is listed
+below.
+
+===========================================  ===========================================================
+Case                                         Outcome
+===========================================  ===========================================================
+Insert and extract in one cycle              Both act. The insert takes the lowest free slot, which is
+                                             never the extracted one, since that is still valid.
+Insert into a slot freed one cycle before    Allowed. The slot reads as free in the cycle after its
+                                             extraction and no exclusion names it after that.
+Equal ranks                                  The lower slot index wins. The order among equal ranks is
+                                             free of arrival order, and a high slot can wait without bound.
+Credit and extraction in one cycle           The extraction is decided on the count before the credit.
+                                             The count is unchanged.
+Winner without a credit                      Dropped. The next selection decides again.
+Send time equal to now                       Due, since (now - send) mod 2^16 = 0.
+Send time now - 2^15                         Not due until the stamp reaches it again (the test is
+                                             on the sign of a 16-bit difference).
+Descriptor waiting longer than 2^15 ticks    Stays due once due (sticky due bit from the west edge).
+Ring access to a tile in reset               Not executed: the core-ready level is low while the tiles
+                                             are in reset, and every such access gets status 10.
+Ring access while one is in flight           The new access gets status 10. The one in flight completes.
+Ring write and counter step on one register  The write wins.
+Access in the first cycle after ``rst_n``    The first cycle with ``enq_ready`` or ``deq_credit_ready``
+                                             high takes its transfer. Ring accesses are executed from
+                                             the ring cycle in which the core-ready level is seen high.
+Access in the first cycle after              A word in the ring cycle that ends with the third rising
+``ring_rst_n``                               edge of ``ring_clk`` after the reset rises is taken.
+===========================================  ===========================================================

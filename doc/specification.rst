@@ -1,0 +1,558 @@
+======================================
+Egress Scheduler (egress_sched)
+======================================
+
+1 Design
+========
+
+The egress scheduler serves one pipe of eight 400G ports of a 51.2 Tb/s
+switch. For each port it holds packet descriptors and returns, every second
+core cycle, the descriptor of lowest rank among those whose send time has been
+reached. Each port has a tile (``sched_tile``) that is hardened once and placed
+eight times in a 4 x 2 array. The top level (``egress_sched``) holds the
+enqueue and dequeue links, the time stamp distribution, the register ring
+master and the reset synchronizers. The kit is ASAP7, the core clock runs at
+1.2 GHz (833 ps), and the design has no macros and no memories. Every store is
+built from flip-flops because every entry is compared in every cycle.
+
+A descriptor is 44 bits: a 16-bit rank, a 16-bit send time and a 12-bit queue
+tag. A lower rank is served first. The tag is all that leaves the block.
+
+Each tile takes one enqueue and returns one dequeue every two cycles,
+sustained, with all entries valid. At 1.2 GHz that is 600 Mpps a port, which
+covers 400G at the minimum frame size.
+
+1.1 Sizing parameter
+--------------------
+
+The tile has ENTRIES descriptor slots. The accepted range is 64 to 160. The
+value is set from the first synthesis so that the whole block comes nearest
+326,000 placed cells (section 12). The top instantiates the tiles with no
+parameter override, so the value is the tile's default.
+
+2 Names
+=======
+
+The names below are fixed.
+
+========================  ==================================================
+Item                      Name
+========================  ==================================================
+Top level                 ``egress_sched``
+Hardened partition        ``sched_tile``, instances ``u_tile_0`` to ``u_tile_7``
+Modes                     ``func``, ``shift``
+Clocks in ``func``        ``clk`` (833 ps), ``ring_clk`` (5 ns, top only)
+Clocks in ``shift``       ``scan_clk`` on port ``clk`` (10 ns), ``scan_ring_clk`` on port ``ring_clk`` (10 ns, top only)
+Resets                    ``rst_n``, ``ring_rst_n`` (top, asynchronous, active low); ``rst_n`` (tile, synchronous)
+========================  ==================================================
+
+Tile ``i`` sits in row ``i / 4`` (row 0 is south) and column ``i % 4``
+(column 0 is west). Enqueue link ``i`` and dequeue link ``i`` belong to tile
+``i``.
+
+3 Eligibility, Order and Exclusions
+===================================
+
+3.1 Eligibility
+---------------
+
+A descriptor with send time ``s`` is due at time stamp ``now`` when
+
+.. code-block:: text
+
+   (now - s) mod 2^16 < 2^15
+
+The test is sticky. It is applied to a descriptor in every cycle from the
+cycle in which the block takes it at the west edge, and once it has passed,
+the descriptor stays due until it is extracted. A descriptor that waits longer
+than half the time range, in a link or in a tile, therefore never falls back to
+not due. Each register that holds a descriptor on its way to a tile carries a
+due bit and applies the test against the time stamp that it sees (section
+6.3). The due bit is written into the entry's eligible flag.
+
+In a tile, each entry holds a registered eligible flag ``elig``. For an entry
+that stays valid, ``elig`` in cycle u+1 is ``elig(u) or due(ts(u), send)``,
+where ``ts(u)`` is the tile's registered time stamp in cycle u. For an entry
+written at the end of cycle u, ``elig`` in cycle u+1 is
+``enq_due or due(ts(u), send)``, taken from the tile's input register. The
+flag is cleared with the valid bit.
+
+3.2 Order
+---------
+
+The key of an entry is {not eligible, rank}. The selection returns the entry
+of lowest key among the valid, eligible and not excluded entries. Equal keys go
+to the lower slot index. The order among equal ranks is therefore not the
+arrival order: slots are refilled from the lowest free index, so with equal
+ranks at full rate the lowest few slots are served in turn and an entry in a
+higher slot can wait without bound. A queue manager that needs arrival order
+among equal ranks must encode it in the rank. This is a known limitation.
+
+A selection that finds no valid, eligible entry has no winner.
+
+3.3 Selections and exclusions
+-----------------------------
+
+The tile has a phase register that is 0 in the first cycle after reset and
+toggles in every cycle. A selection starts in every phase-0 cycle. Selection
+``j`` reads the entries in cycle ``2j`` (counted from reset), passes four
+register stages, and its winner stands in the winner register in cycles
+``2j+4`` and ``2j+5``.
+
+A winner is extracted only in the first cycle in which it stands in the winner
+register (a phase-0 cycle), and only if the tile's credit count is above zero
+in that cycle. Without a credit in that cycle the winner is dropped, and the
+next selection's winner is used. A winner is never acted on in its second
+cycle. Let ``X(u)`` be true when a winner is extracted in cycle ``u``, and
+``W(u)`` its slot.
+
+Two selections are in flight at once, so a selection must not return the
+winner extracted while it was in the tree. Selection ``j`` therefore excludes
+two slots:
+
+- ``W(2j)`` if ``X(2j)``: the slot extracted in the cycle in which selection j
+  reads the entries, masked at the leaves of the tree;
+- ``W(2j+2)`` if ``X(2j+2)``: the slot extracted while selection j is in its
+  third stage, excluded by taking the runner-up of its group of eight.
+
+The candidates of selection ``j`` are the slots ``s`` with
+``valid(2j) and elig(2j)``, without the two slots above. The winner in cycles
+``2j+4`` and ``2j+5`` is the candidate of lowest {rank, index}, or none.
+
+Only an extracted winner is excluded. A winner that is dropped for lack of a
+credit stays valid and can win again.
+
+3.4 Extraction and slot reuse
+-----------------------------
+
+In an extraction cycle ``u`` the slot's valid bit and eligible flag are
+cleared at the end of cycle ``u``, its tag is read, and the tile's dequeue
+output register holds {valid, tag} in cycle ``u+1``. The credit count falls
+by one.
+
+A slot freed in cycle ``u`` reads as free from cycle ``u+1`` and can be
+written again at the end of cycle ``u+1``. No exclusion can name it after
+cycle ``u``: the selection that reads the entries in cycle ``u`` masks it, the
+one in its third stage in cycle ``u`` excludes it, and every later selection
+reads it as free or as its new content.
+
+3.5 Insertion
+-------------
+
+A descriptor in the tile's input register in cycle ``u`` is written at the end
+of cycle ``u`` into the lowest free slot. Insert and extract in one cycle act
+on different slots, since the extracted slot is still valid in that cycle. A
+descriptor that finds no free slot is dropped. The tile's ready rule (section
+5.2) prevents this for a sender that keeps to it.
+
+4 Credits and Dequeue
+=====================
+
+4.1 Credit count
+----------------
+
+Egress grants each tag in advance with a credit, a one-cycle pulse on
+``deq_credit``. Each tile holds a credit count of six bits. In cycle ``u`` the
+count is the register value. A credit in the tile's input register in cycle
+``u`` adds one for cycle ``u+1``, and an extraction in cycle ``u`` takes one
+for cycle ``u+1``. A credit and an extraction in one cycle leave the count
+unchanged. The extraction in that cycle is decided on the register value, so a
+credit that arrives in the tile's input register in a cycle with a count of
+zero does not allow an extraction in that same cycle. The count saturates at
+63: egress must not hold more than 63 credits of one port outstanding, and a
+credit beyond that is ignored.
+
+After reset the count is zero. ``deq_credit_ready`` is low from the third
+rising edge of ``clk`` after ``rst_n`` falls until the tiles can count
+credits. Egress must send no credit while it is low, and at each rise it
+discards its old credit state and grants its free space again. A credit sent
+while ``deq_credit_ready`` is low is ignored.
+
+4.2 Why each link ends in a register
+------------------------------------
+
+A tag is extracted only against a credit that the tile already holds, so a tag
+never waits at the east edge, and a tile extracts at most one tag every two
+cycles. An output FIFO there would never hold more than one tag. Each dequeue
+link therefore ends in a register that holds a tag for one cycle, and
+``deq_valid`` of one link is never high in two consecutive cycles.
+
+4.3 Dequeue latency
+-------------------
+
+The latency is counted from the cycle in which ``deq_credit[i]`` is high at the
+port to the cycle in which the tag's ``deq_valid[i]`` is high at the port. The
+limit of 11 cycles applies to a single credit that comes at least two cycles
+after the previous one, with a tile count of zero before it and an eligible
+entry that is not excluded and has been in the tile for at least six cycles.
+The path is planned as below.
+
+=====  =======================================================
+Cycle  Step
+=====  =======================================================
+0      Credit at the east port
+1      Credit input register at the east edge
+2      Credit transport register
+3      Tile input register
+4      Credit count above zero
+4, 5   Extraction in the next phase-0 cycle, tag read
+5, 6   Tile dequeue output register
+6, 7   Tag transport register
+7, 8   Output register at the east edge, tag at the port
+=====  =======================================================
+
+The latency is 7 or 8 cycles, by the phase in which the credit arrives.
+Credits captured in consecutive cycles are used in consecutive phase-0 cycles,
+so the n-th of a burst leaves two cycles after the one before it.
+
+5 Tile
+======
+
+5.1 Units
+---------
+
+The tile contains the units below.
+
+==================  ==============================================================
+Module              Function
+==================  ==============================================================
+``tile_insert``     Free-slot finder (lowest free index), write select, occupancy
+``tile_entry``      One entry: rank, send time, tag, valid, eligible flag, write clock gate
+``tile_select``     Comparator tree in four stages with both exclusions
+``tile_extract``    Credit count, extraction, valid clear, tag read, dequeue output register
+``tile_ring_node``  Ring node with the tile's registers
+``sched_tile``      Input and output registers, phase, idle clock gate
+==================  ==============================================================
+
+5.2 Ports and protocol
+----------------------
+
+Every input is registered at the tile's edge, and every output is a
+register. The ports are listed in doc/interface.rst. The enqueue port has no
+handshake in the same cycle: ``enq_ready`` is a level that the tile raises when
+at least four slots are free. It is the register of
+``occupancy_next <= ENTRIES - 4``, where ``occupancy_next`` is the number of
+valid slots after the current cycle's writes and clears. A sender may present a
+descriptor in cycle ``t+2`` only if ``enq_ready`` was high in cycle ``t``, and
+at most one in each cycle. With the top's return and transport registers this
+is the rule that ``enq_link`` keeps, and no descriptor then finds the tile
+full. ``enq_ready`` is low in the first cycle after reset.
+
+5.3 Comparator tree
+-------------------
+
+The stages of a selection are below. Each stage register loads only in the
+phase given, through its own clock gate.
+
+=====  ===============  =====================================================
+Stage  Loads at end of  Work
+=====  ===============  =====================================================
+S1     phase 0          Key forming, leaf mask, best and runner-up of each group of four
+S2     phase 1          Best and runner-up of each group of eight
+S3     phase 0          Group of eight takes its runner-up where its best is ``W(u)`` and ``X(u)``; two tree levels
+S4     phase 1          Remaining levels, winner slot, rank and found flag (the winner register)
+=====  ===============  =====================================================
+
+The exclusion of S3 is two stages before the winner register because a
+selection starts every two cycles. S3 and S4 carry this loop and may use SLVT
+cells. A runner-up merge compares both candidate pairs in parallel, so it
+costs one compare and two select levels.
+
+5.4 Clock gates
+---------------
+
+All clock gates are instances of ``cell_clock_gate``, whose test enable is
+``scan_en``. Each entry has a gate on its 44 data flops, enabled by that
+entry's write. The four stage gates of the tree are enabled by their phase and
+by the tile's activity: the tile is active while a slot is valid, while a
+descriptor is in its input register, and for five cycles after the last cycle
+in which either held. Five cycles let a selection that saw the last entry
+drain to the winner register. The phase, valid bits, eligible flags, the
+insert path, the credit count, the winner register's fresh mark, the dequeue
+output register and the ring node stay on the free clock. The fresh mark is
+set at the end of a phase-1 cycle in which S4 loaded and is clear otherwise,
+so a winner left in a stopped stage is never acted on.
+
+5.5 Ring node and registers
+---------------------------
+
+The tile ring runs on ``clk``. The node registers each frame at its input,
+acts on it, and registers it at its output, so it delays a frame by two
+cycles. A frame whose status is pending and whose hop count is zero is
+executed here: a read returns the register's value in the data field, a write
+loads the register, and the status becomes executed. A pending frame with a
+non-zero hop count has its hop count lowered by one. Other frames pass
+unchanged. The registers are listed in doc/interface.rst.
+
+6 Top Level
+===========
+
+6.1 Units
+---------
+
+The top contains the units below.
+
+=====================  =============================================================
+Module                 Function
+=====================  =============================================================
+``enq_link`` (8)       West input register, FIFO of four, due test, transport register
+``deq_link`` (8)       Credit input and transport registers, tag transport and east output registers
+``ts_fanout``          Time stamp input register and one transport register for each tile
+``ring_master``        Ring-clock front end, request and acknowledge crossing, tile ring master
+``reset_sync`` (2)     Two-flop synchronizer on each reset, behind ``cell_sync``
+``egress_sched``       Tile array, reset distribution, ready level, tile ring registers
+=====================  =============================================================
+
+6.2 Enqueue link
+----------------
+
+A transfer takes place at the west edge in every cycle in which
+``enq_valid[i]`` and ``enq_ready[i]`` are both high. The link's registers act
+as below, with ``ts_c(u)`` the corner register of the time stamp in cycle
+``u``.
+
+- Input register: holds a descriptor taken in cycle ``t`` during cycle
+  ``t+1``, and pushes it into the FIFO at the end of that cycle with the due
+  bit ``due(ts_c(t+1), send)``. It never holds a descriptor longer.
+- FIFO of four: in every cycle each held descriptor's due bit takes
+  ``due(ts_c(u), send)`` in. The oldest descriptor is popped in a cycle ``u``
+  in which the FIFO is not empty, the ready level of section 7.1 is high, and
+  the return register holds a high tile ``enq_ready``. A push and a pop can
+  happen in one cycle. A descriptor is never pushed and popped in one cycle,
+  so it spends at least one cycle in the FIFO.
+- Transport register: holds the popped descriptor in cycle ``u+1``, with due
+  bit ``due_head(u) or due(ts_c(u), send)``, and drives the tile's
+  ``enq_valid``, ``enq_data`` and ``enq_due``.
+- Return register: holds in cycle ``u`` the tile's ``enq_ready`` of cycle
+  ``u-1``.
+- ``enq_ready[i]`` is a register. It is high in cycle ``t+1`` when the ready
+  level is high and the FIFO holds at most two descriptors after the pushes
+  and pops of cycle ``t``. At most one more transfer can then follow before the
+  output falls, so the FIFO never overflows and a transfer is never refused
+  once taken.
+
+A pop in cycle ``u`` presents the descriptor at the tile's port in cycle
+``u+1``, and was allowed by the tile's ``enq_ready`` of cycle ``u-1``, which is
+the tile's rule of section 5.2.
+
+6.3 Time stamp
+--------------
+
+``ts_now`` is registered once at the southwest corner and once more beside
+each tile, and the tile registers it at its edge. A time stamp at the port in
+cycle ``c`` is used by every tile's eligibility test in cycle ``c+3``. The
+links' due test uses the corner register, that is the time stamp of cycle
+``c-1`` in cycle ``c``.
+
+6.4 Dequeue link
+----------------
+
+The credit input register takes ``deq_credit[i]`` in cycle ``t`` only while
+``deq_credit_ready[i]`` is high in that cycle, and holds it in cycle ``t+1``.
+The transport register holds it in cycle ``t+2`` and drives the tile's
+``deq_credit``. A tag at the tile's output in cycle ``u`` is held by the tag
+transport register in cycle ``u+1`` and by the east output register, which
+drives ``deq_valid[i]`` and ``deq_tag[i]``, in cycle ``u+2``.
+``deq_credit_ready[i]`` is a register that holds the ready level of the cycle
+before. The latency is given in section 4.3.
+
+6.5 Register ring
+-----------------
+
+The ring port on ``ring_clk`` takes one word in each ring cycle and answers
+every word with exactly one reply word on ``ring_out``. The ring-clock side
+starts an access towards the core with a request level and holds the request
+word stable until the core raises the acknowledge level. These two levels are
+the only crossing between ``ring_clk`` and ``clk``, each through a two-flop
+synchronizer, together with a core-ready level into ``ring_clk``. The core side
+sends the access round the tile ring, which visits the tiles in the order 0, 1,
+2, 3, 7, 6, 5, 4 before it returns to the master, with one top register
+between neighbours.
+
+A word is answered "not executed" (status 10) in the ring cycle after it is
+taken, with its fields echoed, when the core is not ready (reset, or tiles not
+yet out of reset), when an access is still in flight, or when the previous
+access's acknowledge has not yet fallen. The requester repeats such an access.
+The executed reply of an access leaves in the first ring cycle after the
+acknowledge is seen in which no "not executed" reply leaves. The ring word
+formats are in doc/interface.rst.
+
+The acknowledge data register has no reset, so a core reset cannot change
+data that the ring side has already synchronized. While an access is in
+flight, the core side watches the synchronized request. If the request falls
+(a ring reset), the result is dropped and no acknowledge is raised.
+
+7 Reset
+=======
+
+7.1 Core reset
+--------------
+
+``rst_n`` passes a two-flop synchronizer. The top's ``clk`` logic is reset
+while its output is low and runs from the third rising edge after ``rst_n``
+rises. The top passes the synchronized reset to each tile through one
+register, and each tile registers it once more, so the tiles run two edges
+after the top. After a core reset every entry, FIFO, credit count and
+in-flight tag is cleared, and descriptors that were held are lost. The queue
+manager treats every descriptor not yet dequeued as dropped.
+
+A cycle in which the synchronized reset is low resets the top's ``clk``
+logic. The top holds a ready level low in every such cycle and in the four
+cycles after the last of them, and high from the fifth. The tile reset
+register holds the synchronized reset of the cycle before, and drives the
+tiles' ``rst_n``. ``enq_ready``, ``deq_credit_ready`` and the core-ready level of the
+ring follow it, so no port accepts a transfer before the logic behind it is
+out of reset. The first transfer in the first cycle in which ``enq_ready`` or
+``deq_credit_ready`` is high is taken. Outputs may still change in the first
+two cycles after ``rst_n`` falls.
+
+A core reset alone leaves the ring side running. Accesses are answered "not
+executed" while the core is not ready. An access in flight when the core reset
+comes is answered "not executed" once the ring side sees the core-ready level
+fall, or, if the reset was too short to be seen, it is executed after the
+reset ends, since the request is still high. Every ring register can be
+written twice without harm and no read has a side effect, so either outcome is
+safe. The ring-visible tile registers return to their reset values.
+
+7.2 Ring reset
+--------------
+
+``ring_rst_n`` passes a two-flop synchronizer on ``ring_clk``. The ring side
+ignores ``ring_in`` while reset and takes the first word in the ring cycle that
+ends with the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises. An
+access in flight is ended without a reply: the request falls, the core drops
+the result, and a new access starts only once the acknowledge level has
+fallen. The core side, the tiles and all traffic are not affected.
+
+8 Clocking
+==========
+
+``clk`` enters at the southwest corner. The top's tree is a trunk from that
+corner to a distribution that reaches the eight tile clock pins with equal
+delay. The budgets below are at the slow corner.
+
+===================================  =====================================
+Item                                 Budget
+===================================  =====================================
+Clock port to tile clock pin         330 ps
+Tile clock pin to tile registers     250 ps
+Total insertion delay                650 ps at most (70 ps spare)
+Skew inside a tile                   40 ps
+Skew between tile clock pins         30 ps
+Skew across the hierarchy            120 ps at most
+===================================  =====================================
+
+``ring_clk`` has a small tree of its own at the west edge. All resets are
+applied synchronously after their synchronizers, because no ASAP7 scan flop
+has an asynchronous reset.
+
+9 Timing Budgets
+================
+
+9.1 Block ports
+---------------
+
+Port budgets are counted from the mean clock arrival at the registers, with a
+``BUFx2_ASAP7_75t_L`` driver and a 10 fF load at every port. The budgets
+below are the specification's.
+
+=================================  ======  =====================
+Ports                              Clock   Budget
+=================================  ======  =====================
+``enq_*``                          clk     input 375 ps, output 375 ps
+``deq_*``                          clk     input 420 ps, output 420 ps
+``ts_now``                         clk     input 330 ps
+``ring_in_*``                      ring    input 2.5 ns
+``ring_out_*``                     ring    output 2.5 ns
+``scan_*``                         scan    40% of the shift period
+=================================  ======  =====================
+
+9.2 Tile ports
+--------------
+
+A path between the levels is one top flop, repeated wire and one tile flop
+within one cycle. Of the 833 ps, less 25 ps of setup uncertainty, the top's
+share is the flop's clock-to-output (about 60 ps at the slow corner), the
+wire from the top register to the tile pin (up to about 250 um) and the skew
+between the levels. The tile's share is the wire from its pin to its input
+register and that register's setup. The tile is timed with an input and output
+delay of 500 ps, which leaves 308 ps inside the tile for a path from pin to
+register, or from register to pin, and 500 ps at the top for the register,
+its wire and skew.
+
+9.3 Selection loop
+------------------
+
+The loop from the winner register through the S3 exclusion and S4 back to the
+winner register spans two stages and two cycles, so no path inside one clock
+needs a multicycle or false path. The crossing between ``ring_clk`` and
+``clk`` is bounded by ``set_max_delay`` of one core period on the request,
+acknowledge, core-ready and request data, with ``set_false_path -hold``.
+
+10 Floorplan
+============
+
+The tile is near square with all signal pins and its clock pin on its south
+edge, and starts at 64% utilization counted with the scan flops. The block has
+the layout below. The south row of tiles is placed R0 and the north row MX, so
+that every tile's pins face the nearest long edge.
+
+================  ======================================================  ==============
+Region            Contents                                                Planned size
+================  ======================================================  ==============
+West column       Enqueue inputs, time stamp, ring master, reset, clock   24 um wide
+East column       Credit inputs and tag outputs                           16 um wide
+South strip       Links and repeaters of tiles 0 to 3, scan ports, ring   16 um high
+North strip       Links and repeaters of tiles 4 to 7, ring               16 um high
+Channels          Between tile columns and rows, power and clock only     at most 12 um
+================  ======================================================  ==============
+
+The outline's width and height are multiples of 50 um and its lower left
+corner lies on the bump lattice. The outline and tile size for the chosen
+ENTRIES are derived in section 12.
+
+11 Power Grid
+=============
+
+Bumps sit on a 50 um checkerboard over the whole outline. Bump (i, j) is
+centred at x = 25 + 50i um and y = 25 + 50j um from the block's lower left
+corner, VDD where i + j is even and VSS where it is odd, and lands on M9 with a
+20 um pad.
+
+=========  =====================  ============================================================
+Level      Layers                 Use
+=========  =====================  ============================================================
+Top        M9 vertical, M8 horizontal  Power only, straps under the bump rows and columns
+Top        M7 vertical            Signals, and power straps that drop onto the tiles' M6 pins
+Top        M1, M2, M5, M6         Rails and straps of the top's own cells
+Tile       M1, M2, M5, M6         Rails, M5 vertical and M6 horizontal straps
+=========  =====================  ============================================================
+
+Static drop is linear in current, so 3% at 1.25 times the peak workload's
+power is 2.4% at the measured power. The drops of the two levels add, and the
+budget is split as 1.8% for the top (bumps to the tile pins and the top's own
+cells) and 0.6% for the tile (its pins to its cells).
+
+The tile's supply pins are short M6 shapes only where the top's M7 straps
+cross the tile's M6 straps, and the tile column pitch is a multiple of the M7
+strap pitch. The tile's own analysis, fed at these pins, therefore includes the
+drop along its M6 straps between M7 crossings, which would otherwise be
+counted at neither level.
+
+12 Size
+=======
+
+The size is counted at the first synthesis. ENTRIES is then set within 64 to
+160 to come nearest 326,000 placed cells in all, and the floorplan, the clock
+budget and the outline follow from that value. The figures are recorded in
+runs/.
+
+13 Test
+=======
+
+All flops are scanned. Plain flops are swapped for ASAP7 SDFH scan flops after
+the floorplan, and chains are stitched by location after global placement.
+Each tile has SCAN_CHAINS chains of at most 1,200 flops. The top has its own
+chains for ``clk`` registers and one for ``ring_clk`` registers, so that no
+chain crosses a clock domain. The scan ports are declared in the RTL and lie
+on the south edge.
