@@ -1,0 +1,19 @@
+// ============================================================================
+// cell_clock_gate.sv  Integrated clock gate of the standard-cell kit
+// ============================================================================
+
+module cell_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  ICGx2_ASAP7_75t_L u_gate (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .GCLK (gated_clk)
+  );
+
+endmodule
