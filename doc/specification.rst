@@ -63,7 +63,7 @@ A descriptor with send time ``s`` is due at time stamp ``now`` when
    (now - s) mod 2^16 < 2^15
 
 The test is sticky. It is applied to a descriptor in every cycle from the
-cycle in which the block takes it at the west edge, and once it has passed,
+cycle after the block takes it at the west edge, and once it has passed,
 the descriptor stays due until it is extracted. A descriptor that waits longer
 than half the time range, in a link or in a tile, therefore never falls back to
 not due. Each register that holds a descriptor on its way to a tile carries a
@@ -377,6 +377,13 @@ The executed reply of an access leaves in the first ring cycle after the
 acknowledge is seen in which no "not executed" reply leaves. The ring word
 formats are in doc/interface.rst.
 
+After the request falls, the ring side waits two ring cycles before it
+starts another access. An acknowledge can rise just before the core side sees
+the request fall, and the ring side sees it only two ring edges later, so
+without the wait a new access could take the old acknowledge. This relies on
+the ring period being longer than four core periods. A word that comes during
+the wait is answered "not executed".
+
 The acknowledge data register has no reset, so a core reset cannot change
 data that the ring side has already synchronized. While an access is in
 flight, the core side watches the synchronized request. If the request falls
@@ -403,7 +410,10 @@ register holds the synchronized reset of the cycle before, and drives the
 tiles' ``rst_n``. ``enq_ready``, ``deq_credit_ready`` and the core-ready level of the
 ring follow it, so no port accepts a transfer before the logic behind it is
 out of reset. The first transfer in the first cycle in which ``enq_ready`` or
-``deq_credit_ready`` is high is taken. Outputs may still change in the first
+``deq_credit_ready`` is high is taken. While the ready level is low, tags from
+the tiles and frames on the tile ring are dropped at the top, because the
+tiles run for two cycles after the top enters reset and a tag could otherwise
+leave late. Outputs may still change in the first
 two cycles after ``rst_n`` falls.
 
 A core reset alone leaves the ring side running. Accesses are answered "not
