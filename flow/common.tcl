@@ -1,0 +1,409 @@
+#==============================================================================
+# common.tcl   Platform, wire values and shared floorplan settings
+#==============================================================================
+
+#------------------------------------------------------------------------------
+# Run settings
+#------------------------------------------------------------------------------
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set flow_dir      [file dirname [file normalize [info script]]]
+set build_root    [env_or LAYOUT_BUILD build]
+set thread_count  [env_or THREADS 4]
+
+#------------------------------------------------------------------------------
+# Platform
+#------------------------------------------------------------------------------
+set platform_dir  [env_or PLATFORM_DIR [env_or FLOW_HOME /opt/orfs/flow]/platforms/asap7]
+set tech_lef      $platform_dir/lef/asap7_tech_1x_201209.lef
+set tap_cell      TAPCELL_ASAP7_75t_L
+set tie_low_cell  TIELOx1_ASAP7_75t_L
+set buffer_cell   BUFx4_ASAP7_75t_L
+set site_name     asap7sc7p5t
+set row_height    0.27
+
+# Vt flavours by the tag of their cell names and the name of their Liberty
+set vt_flavours   {L LVT SL SLVT}
+set corner_tag(slow)     SS
+set corner_tag(typical)  TT
+set corner_tag(fast)     FF
+
+#------------------------------------------------------------------------------
+# Floorplan settings shared by both levels
+#------------------------------------------------------------------------------
+# The x grid is the least common multiple of the site width (0.054) and the
+# M7 track pitch (0.064), so tile origins land on sites and M7 tracks at once.
+set x_grid            1.728
+set tile_utilization  0.64
+set tile_core_space   {1.08 0 0 0}
+set tile_halo         1.08
+set tap_distance      25.0
+
+set channel_min       6.912
+set channel_max       12.0
+
+set region_planned(west)   24.0
+set region_planned(east)   16.0
+set region_planned(south)  16.0
+set region_planned(north)  16.0
+
+set bump_pitch        50.0
+set bump_offset       25.0
+set bump_pad          20.0
+set outline_step      50.0
+
+#------------------------------------------------------------------------------
+# Power grid settings shared by both levels
+#------------------------------------------------------------------------------
+# The top's M7 straps repeat every m7_pitch from each tile's x origin, VDD at
+# m7_vdd_offset and VSS half a pitch later. The tile's supply pins sit exactly
+# on those crossings, so both levels read these values.
+set m7_pitch          10.368
+set m7_width          0.544
+set m7_vdd_offset     2.592
+
+set m6_pitch          5.4
+set m6_width          0.288
+set m6_spacing        0.096
+set m6_offset         1.08
+
+set m5_pitch          5.4
+set m5_width          0.12
+set m5_spacing        0.192
+set m5_offset         1.08
+
+set m8_pitch          5.0
+set m8_width          1.5
+set m9_pitch          5.0
+set m9_width          1.5
+
+#------------------------------------------------------------------------------
+# Routing layers and scan
+#------------------------------------------------------------------------------
+set signal_layers(sched_tile)    M2-M6
+set clock_layers(sched_tile)     M4-M6
+set top_layer(sched_tile)        M6
+set signal_layers(egress_sched)  M2-M7
+set clock_layers(egress_sched)   M4-M7
+set top_layer(egress_sched)      M7
+set power_only_layers            {M8 M9}
+
+set chain_max_flops   1200
+
+#------------------------------------------------------------------------------
+# Shared procedures
+#------------------------------------------------------------------------------
+proc level_dir {design} {
+  set dir $::build_root/$design
+  file mkdir $dir $dir/reports
+  return $dir
+}
+
+proc cell_lefs {} {
+  set lefs {}
+  foreach {tag name} $::vt_flavours {
+    lappend lefs $::platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  return $lefs
+}
+
+proc read_platform_lefs {} {
+  read_lef $::tech_lef
+  foreach lef [cell_lefs] {
+    read_lef $lef
+  }
+}
+
+proc read_platform_libs {corner} {
+  set corner_tag $::corner_tag($corner)
+  set lib_dir $::platform_dir/lib/NLDM
+  foreach {tag name} $::vt_flavours {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${name}_${corner_tag}_nldm_2*.lib.gz] 0]
+    }
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${name}_${corner_tag}_nldm_220123.lib
+  }
+}
+
+# The platform gives M8 and M9 no resistance, so they take the extraction
+# rules' values. Its clock estimate (51 ohm/um) is far above M5, where the
+# tree is routed, so clock wires are estimated on M5 instead.
+proc set_wire_values {} {
+  source $::platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+  set_wire_rc -clock -layer M5
+}
+
+# Repair may size the LVT scan flops that the swap puts in, so that a
+# register with a wide fanout can be made stronger.
+proc set_cell_limits {} {
+  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* SDFH*_SL ICG*}]
+}
+
+# The top times each tile by the view of the placed tile for the corner.
+proc read_level_libs {design corner} {
+  read_platform_libs $corner
+  if {$design eq "egress_sched"} {
+    read_liberty [level_dir sched_tile]/sched_tile_$corner.lib
+  }
+}
+
+proc load_stage {design stage corner sdc} {
+  read_level_libs $design $corner
+  read_db [level_dir $design]/$stage.odb
+  set_thread_count $::thread_count
+  set_wire_values
+  set_routing_layers -signal $::signal_layers($design) -clock $::clock_layers($design)
+  set_cell_limits
+  if {$sdc ne ""} {
+    read_sdc $sdc
+  }
+}
+
+proc save_stage {design stage} {
+  set dir [level_dir $design]
+  write_db $dir/$stage.odb
+  write_def $dir/$stage.def
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-9) * $step}]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+#------------------------------------------------------------------------------
+# Scan flop swap
+#------------------------------------------------------------------------------
+# The placer's own scan replacement crashes on this kit, so each DFFHQN flop
+# is rebuilt as the SDFH of the same drive and Vt under the same name. SI is
+# tied low until the chains are stitched after global placement.
+proc swap_scan_flops {design} {
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  set scan_enable [[$block findBTerm scan_en] getNet]
+
+  set tie_net [odb::dbNet_create $block scan_tie_low]
+  set tie     [odb::dbInst_create $block [$db findMaster $::tie_low_cell] scan_tie]
+  [$tie findITerm L] connect $tie_net
+
+  set swapped     0
+  set area_before 0.0
+  set area_after  0.0
+  foreach inst [$block getInsts] {
+    set old_master [$inst getMaster]
+    if {![regexp {^DFFHQNx(\d+)_ASAP7_75t_(\w+)$} [$old_master getName] -> drive vt]} {
+      continue
+    }
+    set new_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set name [$inst getName]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend pins [[$iterm getMTerm] getName] $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block $new_master $name]
+    foreach {pin net} $pins {
+      [$scan_flop findITerm $pin] connect $net
+    }
+    [$scan_flop findITerm SE] connect $scan_enable
+    [$scan_flop findITerm SI] connect $tie_net
+
+    set area_before [expr {$area_before + [microns [$old_master getWidth]] * [microns [$old_master getHeight]]}]
+    set area_after  [expr {$area_after + [microns [$new_master getWidth]] * [microns [$new_master getHeight]]}]
+    incr swapped
+  }
+
+  set left_over {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(DFF|DHL|DLL)} $name]} {
+      lappend left_over "[$inst getName] $name"
+    }
+  }
+
+  set report [open [level_dir $design]/reports/scan_swap.txt w]
+  puts $report [format "%-28s %10d"        "flops swapped"       $swapped]
+  puts $report [format "%-28s %10.1f um2"  "flop area before"    $area_before]
+  puts $report [format "%-28s %10.1f um2"  "flop area after"     $area_after]
+  puts $report [format "%-28s %10.1f um2"  "added by scan"       [expr {$area_after - $area_before}]]
+  puts $report [format "%-28s %10d"        "sequential cells left" [llength $left_over]]
+  foreach line $left_over {
+    puts $report "  $line"
+  }
+  close $report
+  puts "scan swap: $swapped flops, [llength $left_over] sequential cells left unscanned"
+}
+
+#------------------------------------------------------------------------------
+# Scan chains by location
+#------------------------------------------------------------------------------
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net   [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net   [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_$pin]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Orders one chain's flops up the west half of its stripe and down the east
+# half, so that it starts and ends near the south edge where its ports are.
+proc order_chain {flops} {
+  set by_x [lsort -integer -index 1 [lmap flop $flops {list $flop [lindex [inst_center $flop] 0] [lindex [inst_center $flop] 1]}]]
+  set half [expr {[llength $by_x] / 2}]
+  set west [lsort -integer -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
+  set east [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
+  set chain [lmap entry [concat $west $east] {lindex $entry 0}]
+
+  # A chain must not end on the first stage of a synchronizer.
+  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+    if {![string match -nocase *sync* [[lindex $chain $index] getName]]} {
+      break
+    }
+  }
+  if {$index >= 0 && $index < [llength $chain] - 1} {
+    set last  [lindex $chain $index]
+    set chain [concat [lreplace $chain $index $index] [list $last]]
+  }
+  return $chain
+}
+
+proc drive_port {port_name net} {
+  set block  [ord::get_db_block]
+  set db     [ord::get_db]
+  set port   [port_net $port_name]
+  foreach iterm [$port getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm disconnect
+    }
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster $::buffer_cell] [string trim [regsub -all {\W+} $port_name _] _]_buffer]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port
+  set driver [lindex [$net getITerms] 0]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set box [[$driver getInst] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
+# Cells left driving nothing once the chains replace the tie-offs of the scan
+# outputs are removed, over as many rounds as the tie-off had stages.
+proc remove_dangling_ties {} {
+  set block [ord::get_db_block]
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(TIELO|TIEHI|BUF)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set outputs {}
+      set loads   0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL"} {
+          lappend outputs $net
+          incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        }
+      }
+      if {$loads > 0} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      foreach net $outputs {
+        odb::dbNet_destroy $net
+      }
+      set removed 1
+    }
+  }
+}
+
+# Stitches one group of flops into chains between the given scan ports. The
+# flops are cut into stripes of equal count from west to east.
+proc stitch_chains {flops chain_ports} {
+  set chain_count [llength $chain_ports]
+  set flop_count  [llength $flops]
+  set by_x  [lsort -integer -index 1 [lmap flop $flops {list $flop [lindex [inst_center $flop] 0]}]]
+  set start 0
+  set lengths {}
+  for {set chain_index 0} {$chain_index < $chain_count} {incr chain_index} {
+    set end   [expr {($chain_index + 1) * $flop_count / $chain_count}]
+    set chain [order_chain [lmap entry [lrange $by_x $start [expr {$end - 1}]] {lindex $entry 0}]]
+    set start $end
+    lassign [lindex $chain_ports $chain_index] in_port out_port
+
+    set previous [port_net $in_port]
+    foreach flop $chain {
+      set si [$flop findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [output_net $flop QN]
+    }
+    drive_port $out_port $previous
+    lappend lengths [llength $chain]
+  }
+  return $lengths
+}
+
+proc write_chain_report {design groups} {
+  set report [open [level_dir $design]/reports/scan_chains.txt w]
+  puts $report [format "%-12s %-16s %-16s %8s" group input output flops]
+  foreach {group ports lengths} $groups {
+    foreach pair $ports length $lengths {
+      puts $report [format "%-12s %-16s %-16s %8d" $group {*}$pair $length]
+    }
+  }
+  close $report
+}

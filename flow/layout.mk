@@ -1,0 +1,152 @@
+# =============================================================================
+# layout.mk  Layout stages of the tile and the block
+# =============================================================================
+
+TILE_SDC := constraints/$(TILE).func.sdc
+TOP_SDC  := constraints/$(TOP).func.sdc
+
+LAYOUT_COMMON := flow/common.tcl
+LAYOUT_ENV     = LAYOUT_BUILD=$(BUILD_DIR) THREADS=$(THREADS)
+IMAGE_DIR     ?= doc/images
+
+# Pictures need a viewer with a display, which the router lacks
+LAYOUT_VIEWER ?= QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+# The early check reads the placed tile. The block's placed DEF can follow
+# once its sign-off configuration names the tile's views.
+EARLY_TILE_INPUT := $(TILE_DIR)/placed.def
+
+LAYOUT_CI := layout floorplan-check
+
+# -----------------------------------------------------------------------------
+# Stage rule
+# -----------------------------------------------------------------------------
+# $(call layout_stage,LEVEL_DIR,STAGE,TARGET,SCRIPT,INPUTS,SETTINGS)
+# Writes the stamp rule and the run rule of one stage. SETTINGS are variables
+# passed to the script, and count towards the stamp.
+define layout_stage
+$(1)/stamps/$(2).sum: $(5) FORCE
+	$$(call write_stamp,$(5),$(6))
+
+$(3): $(1)/stamps/$(2).sum
+	@mkdir -p $(1)/logs
+	@echo "layout $(notdir $(1)) $(2)"
+	@$(LAYOUT_ENV) $(6) $$(PNR) $(4) > $(1)/logs/$(2).log 2>&1 || { tail -30 $(1)/logs/$(2).log; exit 1; }
+	@grep -h -E '^(worst slack|scan|supply pins|port registers|column|cells over|nets across)' $(1)/logs/$(2).log || true
+endef
+
+# $(call picture_stage,LEVEL_DIR,LEVEL,INPUTS)
+define picture_stage
+$(1)/stamps/picture.sum: $(3) FORCE
+	$$(call write_stamp,$(3),$(IMAGE_DIR))
+
+$(IMAGE_DIR)/$(notdir $(1)).png: $(1)/stamps/picture.sum
+	@mkdir -p $(1)/logs
+	@$(LAYOUT_ENV) IMAGE_DIR=$(IMAGE_DIR) $(LAYOUT_VIEWER) flow/$(2)/picture.tcl > $(1)/logs/picture.log 2>&1 || { tail -30 $(1)/logs/picture.log; exit 1; }
+	@echo "picture $$@"
+endef
+
+# -----------------------------------------------------------------------------
+# Tile
+# -----------------------------------------------------------------------------
+$(eval $(call layout_stage,$(TILE_DIR),floorplan,$(TILE_DIR)/floorplan.odb,flow/tile/floorplan.tcl,\
+  $(TILE_DIR)/synth.v $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/floorplan.tcl,SDC=$(TILE_SDC)))
+$(eval $(call layout_stage,$(TILE_DIR),power,$(TILE_DIR)/power.odb,flow/tile/power.tcl,\
+  $(TILE_DIR)/floorplan.odb $(LAYOUT_COMMON) flow/tile/power.tcl,))
+$(eval $(call layout_stage,$(TILE_DIR),scan_swap,$(TILE_DIR)/scan_swap.odb,flow/tile/scan_swap.tcl,\
+  $(TILE_DIR)/power.odb $(LAYOUT_COMMON) flow/tile/scan_swap.tcl,))
+$(eval $(call layout_stage,$(TILE_DIR),global_place,$(TILE_DIR)/global_place.odb,flow/tile/global_place.tcl,\
+  $(TILE_DIR)/scan_swap.odb $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/global_place.tcl,SDC=$(TILE_SDC)))
+$(eval $(call layout_stage,$(TILE_DIR),scan_stitch,$(TILE_DIR)/scan_stitch.odb,flow/tile/scan_stitch.tcl,\
+  $(TILE_DIR)/global_place.odb $(LAYOUT_COMMON) flow/tile/scan_stitch.tcl,))
+$(eval $(call layout_stage,$(TILE_DIR),placed,$(TILE_DIR)/placed.odb,flow/tile/detail_place.tcl,\
+  $(TILE_DIR)/scan_stitch.odb $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/detail_place.tcl,SDC=$(TILE_SDC)))
+$(eval $(call layout_stage,$(TILE_DIR),timing,$(TILE_DIR)/reports/placed_timing.rpt,flow/tile/timing.tcl,\
+  $(TILE_DIR)/placed.odb $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/timing.tcl,SDC=$(TILE_SDC)))
+$(eval $(call layout_stage,$(TILE_DIR),abstract_slow,$(TILE_DIR)/$(TILE)_slow.lib,flow/tile/abstract.tcl,\
+  $(TILE_DIR)/placed.odb $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/abstract.tcl,SDC=$(TILE_SDC) CORNER=slow))
+$(eval $(call layout_stage,$(TILE_DIR),abstract_typical,$(TILE_DIR)/$(TILE)_typical.lib,flow/tile/abstract.tcl,\
+  $(TILE_DIR)/placed.odb $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/abstract.tcl,SDC=$(TILE_SDC) CORNER=typical))
+$(eval $(call layout_stage,$(TILE_DIR),abstract_fast,$(TILE_DIR)/$(TILE)_fast.lib,flow/tile/abstract.tcl,\
+  $(TILE_DIR)/placed.odb $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/abstract.tcl,SDC=$(TILE_SDC) CORNER=fast))
+$(eval $(call picture_stage,$(TILE_DIR),tile,\
+  $(TILE_DIR)/placed.def $(LAYOUT_COMMON) flow/tile/picture.tcl scripts/layout_picture.tcl))
+
+$(TILE_DIR)/%.def: $(TILE_DIR)/%.odb ;
+$(TILE_DIR)/$(TILE).lef: $(TILE_DIR)/$(TILE)_slow.lib ;
+
+# -----------------------------------------------------------------------------
+# Block
+# -----------------------------------------------------------------------------
+TOP_VIEWS := $(TILE_DIR)/$(TILE).lef $(TILE_DIR)/$(TILE)_slow.lib
+
+$(eval $(call layout_stage,$(TOP_DIR),floorplan,$(TOP_DIR)/floorplan.odb,flow/top/floorplan.tcl,\
+  $(TOP_DIR)/synth.v $(TOP_SDC) $(TOP_VIEWS) $(LAYOUT_COMMON) flow/top/floorplan.tcl,SDC=$(TOP_SDC)))
+$(eval $(call layout_stage,$(TOP_DIR),power,$(TOP_DIR)/power.odb,flow/top/power.tcl,\
+  $(TOP_DIR)/floorplan.odb $(LAYOUT_COMMON) flow/top/power.tcl,))
+$(eval $(call layout_stage,$(TOP_DIR),scan_swap,$(TOP_DIR)/scan_swap.odb,flow/top/scan_swap.tcl,\
+  $(TOP_DIR)/power.odb $(LAYOUT_COMMON) flow/top/scan_swap.tcl,))
+$(eval $(call layout_stage,$(TOP_DIR),global_place,$(TOP_DIR)/global_place.odb,flow/top/global_place.tcl,\
+  $(TOP_DIR)/scan_swap.odb $(TOP_SDC) $(TOP_VIEWS) $(LAYOUT_COMMON) flow/top/global_place.tcl,SDC=$(TOP_SDC)))
+$(eval $(call layout_stage,$(TOP_DIR),scan_stitch,$(TOP_DIR)/scan_stitch.odb,flow/top/scan_stitch.tcl,\
+  $(TOP_DIR)/global_place.odb $(LAYOUT_COMMON) flow/top/scan_stitch.tcl,))
+$(eval $(call layout_stage,$(TOP_DIR),placed,$(TOP_DIR)/placed.odb,flow/top/detail_place.tcl,\
+  $(TOP_DIR)/scan_stitch.odb $(TOP_SDC) $(TOP_VIEWS) $(LAYOUT_COMMON) flow/top/detail_place.tcl,SDC=$(TOP_SDC)))
+$(eval $(call layout_stage,$(TOP_DIR),timing,$(TOP_DIR)/reports/placed_timing.rpt,flow/top/timing.tcl,\
+  $(TOP_DIR)/placed.odb $(TOP_SDC) $(TOP_VIEWS) $(LAYOUT_COMMON) flow/top/timing.tcl,SDC=$(TOP_SDC)))
+$(eval $(call picture_stage,$(TOP_DIR),top,\
+  $(TOP_DIR)/placed.def $(TILE_DIR)/$(TILE).lef $(LAYOUT_COMMON) flow/top/picture.tcl scripts/layout_picture.tcl))
+
+$(TOP_DIR)/%.def: $(TOP_DIR)/%.odb ;
+
+# -----------------------------------------------------------------------------
+# Targets
+# -----------------------------------------------------------------------------
+LAYOUT_STAGES := floorplan power scan_swap global_place scan_stitch placed
+
+.PHONY: layout layout-tile layout-top pictures abstract-tile timing-tile timing-top \
+        $(addsuffix -tile,$(LAYOUT_STAGES)) $(addsuffix -top,$(LAYOUT_STAGES)) \
+        floorplan-check floorplan-check-tile floorplan-check-top floorplan-check-bad bump-sources
+
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(stage)-tile: $(TILE_DIR)/$(stage).odb))
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(stage)-top: $(TOP_DIR)/$(stage).odb))
+
+abstract-tile: $(TILE_DIR)/$(TILE)_slow.lib $(TILE_DIR)/$(TILE)_typical.lib $(TILE_DIR)/$(TILE)_fast.lib
+timing-tile: $(TILE_DIR)/reports/placed_timing.rpt
+timing-top: $(TOP_DIR)/reports/placed_timing.rpt
+layout-tile: placed-tile timing-tile abstract-tile
+layout-top: placed-top timing-top
+layout: layout-tile layout-top
+pictures: $(IMAGE_DIR)/$(TILE).png $(IMAGE_DIR)/$(TOP).png
+
+# -----------------------------------------------------------------------------
+# Floorplan and scan check
+# -----------------------------------------------------------------------------
+floorplan-check: floorplan-check-tile floorplan-check-top
+
+floorplan-check-tile: $(TILE_DIR)/placed.def
+	@$(LAYOUT_ENV) CHECK_DESIGN=$(TILE) CHECK_DEF=$< $(PNR) scripts/floorplan_check.tcl 2>&1 | \
+	  tee $(TILE_DIR)/reports/floorplan_check.txt | grep -E '^(FAIL|floorplan check)'; \
+	  exit $${PIPESTATUS[0]}
+
+floorplan-check-top: $(TOP_DIR)/placed.def $(TILE_DIR)/$(TILE).lef
+	@$(LAYOUT_ENV) CHECK_DESIGN=$(TOP) CHECK_DEF=$< $(PNR) scripts/floorplan_check.tcl 2>&1 | \
+	  tee $(TOP_DIR)/reports/floorplan_check.txt | grep -E '^(FAIL|floorplan check)'; \
+	  exit $${PIPESTATUS[0]}
+
+# The check must refuse the small faulty tile that the case script writes
+floorplan-check-bad:
+	@mkdir -p $(BUILD_DIR)/cases
+	@tclsh tests/cases/floorplan_bad/write_case.tcl $(BUILD_DIR)/cases/floorplan_bad.def
+	@if $(LAYOUT_ENV) CHECK_DESIGN=$(TILE) CHECK_DEF=$(BUILD_DIR)/cases/floorplan_bad.def \
+	    $(PNR) scripts/floorplan_check.tcl > $(BUILD_DIR)/cases/floorplan_bad.log 2>&1; then \
+	  echo "floorplan check passed a faulty tile"; exit 1; \
+	else \
+	  grep -E '^FAIL' $(BUILD_DIR)/cases/floorplan_bad.log; echo "floorplan check refused the faulty tile"; \
+	fi
+
+# -----------------------------------------------------------------------------
+# Bump feed points for the sign-off configuration
+# -----------------------------------------------------------------------------
+bump-sources: $(TOP_DIR)/power.def
+	@tclsh scripts/bump_sources.tcl $<
