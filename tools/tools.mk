@@ -60,30 +60,53 @@ EQUIV          = eqcheck
 EQUIV_JOB_DIR  = tools/eqcheck
 EQUIV_BUDGET_S = 3600
 
-# equiv_reference TOP,FILE_LISTS,PARAMETERS,BLACK_BOXES,OUT
+# The last layout netlist has a job of its own and a tighter budget
+EQUIV_FINAL_BUDGET_S = 600
+EQUIV_SCAN_OUTPUTS   = scan_out
+
+# equiv_reference TOP,FILE_LISTS,PARAMETERS,BLACK_BOXES,OUT,REMOVED_PORTS
 equiv_reference = $(SYNTH_REF) --top $(1) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
                   $(foreach list,$(2),-f $(list)) $(foreach parameter,$(3),-G $(parameter)) \
-                  $(foreach box,$(4),--blackbox $(box)) -o $(5)
+                  $(foreach box,$(4),--blackbox $(box)) $(foreach port,$(6),--remove-port $(port)) -o $(5)
 
-# equiv_job TOP, the job file of one level on standard output
+# equiv_job JOB,BUDGET, one job file on standard output
 equiv_job_file = $(EQUIV_JOB_DIR)/$(1).yaml
 equiv_job = sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(SYNTH_LIBS))|g' \
-            -e 's|@THREADS@|$(THREADS)|g' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|g' $(call equiv_job_file,$(1))
+            -e 's|@THREADS@|$(THREADS)|g' -e 's|@BUDGET@|$(2)|g' $(call equiv_job_file,$(1))
 
-# equiv_run DIR,TOP,FILE_LISTS,PARAMETERS,BLACK_BOXES proves DIR/synth.v and
-# leaves DIR/equiv/pass. eqcheck refuses paths through links and inputs in its
-# working folder, so it runs in the real folder with its inputs one level below.
-define equiv_run
-	rm -rf $(1)/equiv
-	mkdir -p $(1)/equiv/in
-	cp $(1)/synth.v $(1)/equiv/in/net.v
-	cp -al $(1)/stages $(1)/equiv/in/stages
-	$(call equiv_reference,$(2),$(3),$(4),$(5),$(1)/equiv/in/ref.v) > $(1)/equiv/reference.log 2>&1
-	$(call equiv_job,$(2)) > $(1)/equiv/job.yaml
-	cd $$(realpath $(1)/equiv) && $(EQUIV) --config job.yaml > equiv.log 2>&1; \
+# drop_outputs PORTS copies a netlist from standard input to standard output
+# with these outputs turned into plain wires. It stops on a port that the
+# module header or the declarations lack, so a renamed port is not missed.
+drop_outputs = perl -0777 -pe 'for my $$port (qw($(1))) { \
+                 s/^(module\s+\w+\s*\([^;]*?)(?:,\s*\Q$$port\E(?=\s*[,)])|(?<=\()\s*\Q$$port\E\s*,)/$$1/m \
+                   or die "$$port is not in the module header\n"; \
+                 s/^(\s*)output(\s+(?:\[[^\]]*\]\s*)?\Q$$port\E\s*;)/$$1wire$$2/m \
+                   or die "$$port is not declared as an output\n"; }'
+
+# equiv_check DIR,RUN,NETLIST,JOB,BUDGET,REMOVED_PORTS,TOP,FILE_LISTS,PARAMETERS,BLACK_BOXES
+# proves NETLIST in DIR/RUN and leaves DIR/RUN/pass. eqcheck refuses paths
+# through links and inputs in its working folder, so it runs in the real
+# folder with its inputs one level below. Only its exit 0 passes. The outer
+# time limit ends a run that hangs outside the checker's own budget.
+define equiv_check
+	rm -rf $(1)/$(2)
+	mkdir -p $(1)/$(2)/in
+	$(if $(6),$(call drop_outputs,$(6)),cat) < $(3) > $(1)/$(2)/in/net.v
+	cp -al $(1)/stages $(1)/$(2)/in/stages
+	$(call equiv_reference,$(7),$(8),$(9),$(10),$(1)/$(2)/in/ref.v,$(6)) > $(1)/$(2)/reference.log 2>&1 || \
+	  { tail -n 20 $(1)/$(2)/reference.log; exit 1; }
+	$(call equiv_job,$(4),$(5)) > $(1)/$(2)/job.yaml
+	cd $$(realpath $(1)/$(2)) && timeout $$(( $(5) + 300 )) $(EQUIV) --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; tail -n 5 equiv.log; exit $$status
-	touch $(1)/equiv/pass
+	touch $(1)/$(2)/pass
 endef
+
+# equiv_run DIR,TOP,FILE_LISTS,PARAMETERS,BLACK_BOXES proves DIR/synth.v
+equiv_run = $(call equiv_check,$(1),equiv,$(1)/synth.v,$(2),$(EQUIV_BUDGET_S),,$(2),$(3),$(4),$(5))
+
+# equiv_final_run DIR,TOP,FILE_LISTS,PARAMETERS,BLACK_BOXES,NETLIST proves the
+# last layout netlist with the job TOP.final, scan enable held low
+equiv_final_run = $(call equiv_check,$(1),equiv_final,$(6),$(2).final,$(EQUIV_FINAL_BUDGET_S),$(EQUIV_SCAN_OUTPUTS),$(2),$(3),$(4),$(5))
 
 empty :=
 space := $(empty) $(empty)
