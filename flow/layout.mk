@@ -12,11 +12,16 @@ IMAGE_DIR     ?= doc/images
 # Pictures need a viewer with a display, which the router lacks
 LAYOUT_VIEWER ?= QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
-# The early check reads the placed tile. The block's placed DEF can follow
-# once its sign-off configuration names the tile's views.
+# The early check and the SLVT share read the placed levels
 EARLY_TILE_INPUT := $(TILE_DIR)/placed.def
+EARLY_TOP_INPUT  := $(TOP_DIR)/placed.def
+SLVT_TILE_INPUT  := $(TILE_DIR)/placed.def
+SLVT_TOP_INPUT   := $(TOP_DIR)/placed.def
 
 LAYOUT_CI := layout floorplan-check
+
+# The last stage so far, whose netlist the equivalence check reads
+FINAL_STAGE ?= placed
 
 # -----------------------------------------------------------------------------
 # Stage rule
@@ -69,6 +74,8 @@ $(eval $(call layout_stage,$(TILE_DIR),abstract_typical,$(TILE_DIR)/$(TILE)_typi
   $(TILE_DIR)/placed.odb $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/abstract.tcl,SDC=$(TILE_SDC) CORNER=typical))
 $(eval $(call layout_stage,$(TILE_DIR),abstract_fast,$(TILE_DIR)/$(TILE)_fast.lib,flow/tile/abstract.tcl,\
   $(TILE_DIR)/placed.odb $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/abstract.tcl,SDC=$(TILE_SDC) CORNER=fast))
+$(eval $(call layout_stage,$(TILE_DIR),netlist,$(TILE_DIR)/$(FINAL_STAGE).v,flow/tile/netlist.tcl,\
+  $(TILE_DIR)/$(FINAL_STAGE).odb $(LAYOUT_COMMON) flow/tile/netlist.tcl,STAGE=$(FINAL_STAGE)))
 $(eval $(call picture_stage,$(TILE_DIR),tile,\
   $(TILE_DIR)/placed.def $(LAYOUT_COMMON) flow/tile/picture.tcl scripts/layout_picture.tcl))
 
@@ -94,6 +101,8 @@ $(eval $(call layout_stage,$(TOP_DIR),placed,$(TOP_DIR)/placed.odb,flow/top/deta
   $(TOP_DIR)/scan_stitch.odb $(TOP_SDC) $(TOP_VIEWS) $(LAYOUT_COMMON) flow/top/detail_place.tcl,SDC=$(TOP_SDC)))
 $(eval $(call layout_stage,$(TOP_DIR),timing,$(TOP_DIR)/reports/placed_timing.rpt,flow/top/timing.tcl,\
   $(TOP_DIR)/placed.odb $(TOP_SDC) $(TOP_VIEWS) $(LAYOUT_COMMON) flow/top/timing.tcl,SDC=$(TOP_SDC)))
+$(eval $(call layout_stage,$(TOP_DIR),netlist,$(TOP_DIR)/$(FINAL_STAGE).v,flow/top/netlist.tcl,\
+  $(TOP_DIR)/$(FINAL_STAGE).odb $(LAYOUT_COMMON) flow/top/netlist.tcl,STAGE=$(FINAL_STAGE)))
 $(eval $(call picture_stage,$(TOP_DIR),top,\
   $(TOP_DIR)/placed.def $(TILE_DIR)/$(TILE).lef $(LAYOUT_COMMON) flow/top/picture.tcl scripts/layout_picture.tcl))
 
@@ -104,7 +113,7 @@ $(TOP_DIR)/%.def: $(TOP_DIR)/%.odb ;
 # -----------------------------------------------------------------------------
 LAYOUT_STAGES := floorplan power scan_swap global_place scan_stitch placed
 
-.PHONY: layout layout-tile layout-top pictures abstract-tile timing-tile timing-top \
+.PHONY: layout layout-tile layout-top pictures abstract-tile timing-tile timing-top netlist-tile netlist-top \
         $(addsuffix -tile,$(LAYOUT_STAGES)) $(addsuffix -top,$(LAYOUT_STAGES)) \
         floorplan-check floorplan-check-tile floorplan-check-top floorplan-check-bad bump-sources
 
@@ -114,8 +123,10 @@ $(foreach stage,$(LAYOUT_STAGES),$(eval $(stage)-top: $(TOP_DIR)/$(stage).odb))
 abstract-tile: $(TILE_DIR)/$(TILE)_slow.lib $(TILE_DIR)/$(TILE)_typical.lib $(TILE_DIR)/$(TILE)_fast.lib
 timing-tile: $(TILE_DIR)/reports/placed_timing.rpt
 timing-top: $(TOP_DIR)/reports/placed_timing.rpt
-layout-tile: placed-tile timing-tile abstract-tile
-layout-top: placed-top timing-top
+netlist-tile: $(TILE_DIR)/$(FINAL_STAGE).v
+netlist-top: $(TOP_DIR)/$(FINAL_STAGE).v
+layout-tile: placed-tile timing-tile abstract-tile netlist-tile
+layout-top: placed-top timing-top netlist-top
 layout: layout-tile layout-top
 pictures: $(IMAGE_DIR)/$(TILE).png $(IMAGE_DIR)/$(TOP).png
 

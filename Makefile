@@ -1,0 +1,199 @@
+# =============================================================================
+# Makefile  Build and check targets of the egress scheduler
+# =============================================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+TILE := sched_tile
+TOP  := egress_sched
+
+BUILD_DIR ?= build
+TILE_DIR  := $(BUILD_DIR)/$(TILE)
+TOP_DIR   := $(BUILD_DIR)/$(TOP)
+
+TILE_LIST ?= rtl/$(TILE).f
+TOP_LIST  ?= rtl/$(TOP).f
+
+# Trial tile size, e.g. make synth-tile ENTRIES=128; the RTL default otherwise
+ENTRIES ?=
+TILE_PARAMETERS = $(if $(ENTRIES),ENTRIES=$(ENTRIES))
+
+TEST ?= workload
+
+# Simulation models of the kit cells that the RTL instantiates
+SIM_MODELS ?=
+
+include tools/tools.mk
+-include flow/layout.mk
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+# A stamp holds the sha256 of a stage's input files and settings, and is
+# rewritten only when that sum changes. Stages depend on stamps, not on the
+# files themselves, so a touched but unchanged file redoes nothing.
+#   $(call write_stamp,FILES,SETTINGS) in the recipe of a stamp that depends on FORCE
+write_stamp = @mkdir -p $(@D); \
+              { sha256sum $(1) /dev/null; printf '%s\n' '$(2)'; } | sha256sum > $@.new; \
+              if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+# Files named in a list, one a line, comments and blank lines left out
+list_files = $(shell sed -e 's/\#.*//' -e 's|//.*||' -e '/^[[:space:]]*$$/d' $(1) 2>/dev/null)
+
+TILE_RTL = $(call list_files,$(TILE_LIST))
+TOP_RTL  = $(call list_files,$(TOP_LIST))
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+TILE_SYNTH_INPUTS = $(TILE_LIST) $(TILE_RTL) $(SYNTH_SCRIPT) constraints/$(TILE).func.sdc
+TOP_SYNTH_INPUTS  = $(TILE_LIST) $(TOP_LIST) $(TILE_RTL) $(TOP_RTL) $(SYNTH_SCRIPT) constraints/$(TOP).func.sdc
+
+TILE_SYNTH_COMMAND = $(call synth_command,$(TILE),$(TILE_DIR),$(TILE_LIST),constraints/$(TILE).func.sdc,$(TILE_PARAMETERS),)
+TOP_SYNTH_COMMAND  = $(call synth_command,$(TOP),$(TOP_DIR),$(TILE_LIST) $(TOP_LIST),constraints/$(TOP).func.sdc,,$(TILE))
+
+.PHONY: all synth synth-tile synth-top
+all: synth
+synth: synth-tile synth-top
+synth-tile: $(TILE_DIR)/synth.v
+synth-top: $(TOP_DIR)/synth.v
+
+$(TILE_DIR)/synth.stamp: FORCE
+	$(call write_stamp,$(TILE_SYNTH_INPUTS),$(TILE_SYNTH_COMMAND))
+
+$(TOP_DIR)/synth.stamp: FORCE
+	$(call write_stamp,$(TOP_SYNTH_INPUTS),$(TOP_SYNTH_COMMAND))
+
+$(TILE_DIR)/synth.v: $(TILE_DIR)/synth.stamp
+	$(TILE_SYNTH_COMMAND) > $(TILE_DIR)/synth.log 2>&1 || { tail -20 $(TILE_DIR)/synth.log; exit 1; }
+	@head -11 $(TILE_DIR)/synth.cells.rpt
+	@$(call synth_estimate,$(TILE_DIR))
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
+	$(TOP_SYNTH_COMMAND) > $(TOP_DIR)/synth.log 2>&1 || { tail -20 $(TOP_DIR)/synth.log; exit 1; }
+	@head -11 $(TOP_DIR)/synth.cells.rpt
+	@$(call synth_estimate,$(TOP_DIR))
+
+# -----------------------------------------------------------------------------
+# SLVT share
+# -----------------------------------------------------------------------------
+SLVT_TILE_INPUT ?= $(TILE_DIR)/synth.v
+SLVT_TOP_INPUT  ?= $(TOP_DIR)/synth.v
+
+.PHONY: slvt slvt-tile slvt-top
+slvt: slvt-tile slvt-top
+slvt-tile: $(SLVT_TILE_INPUT)
+	python3 scripts/slvt_share.py $<
+slvt-top: $(SLVT_TOP_INPUT)
+	python3 scripts/slvt_share.py $<
+
+# -----------------------------------------------------------------------------
+# Equivalence of the synthesized netlists with the RTL
+# -----------------------------------------------------------------------------
+.PHONY: equiv equiv-tile equiv-top
+equiv: equiv-tile equiv-top
+equiv-tile: $(TILE_DIR)/equiv/pass
+equiv-top: $(TOP_DIR)/equiv/pass
+
+$(TILE_DIR)/equiv/pass: $(TILE_DIR)/synth.v $(call equiv_job_file,$(TILE))
+	$(call equiv_run,$(TILE_DIR),$(TILE),$(TILE_LIST),$(TILE_PARAMETERS),)
+
+$(TOP_DIR)/equiv/pass: $(TOP_DIR)/synth.v $(call equiv_job_file,$(TOP))
+	$(call equiv_run,$(TOP_DIR),$(TOP),$(TILE_LIST) $(TOP_LIST),,$(TILE))
+
+# -----------------------------------------------------------------------------
+# Equivalence of the last layout netlists with the RTL
+# -----------------------------------------------------------------------------
+# FINAL_STAGE, set by the layout, names the stage whose netlist is proved
+TILE_FINAL_NETLIST = $(TILE_DIR)/$(FINAL_STAGE).v
+TOP_FINAL_NETLIST  = $(TOP_DIR)/$(FINAL_STAGE).v
+
+.PHONY: equiv-final equiv-final-tile equiv-final-top
+equiv-final: equiv-final-tile equiv-final-top
+equiv-final-tile: $(TILE_DIR)/equiv_final/pass
+equiv-final-top: $(TOP_DIR)/equiv_final/pass
+
+$(TILE_DIR)/equiv_final/pass: $(TILE_FINAL_NETLIST) $(call equiv_job_file,$(TILE).final)
+	$(call equiv_final_run,$(TILE_DIR),$(TILE),$(TILE_LIST),$(TILE_PARAMETERS),,$(TILE_FINAL_NETLIST))
+
+$(TOP_DIR)/equiv_final/pass: $(TOP_FINAL_NETLIST) $(call equiv_job_file,$(TOP).final)
+	$(call equiv_final_run,$(TOP_DIR),$(TOP),$(TILE_LIST) $(TOP_LIST),,$(TILE),$(TOP_FINAL_NETLIST))
+
+# -----------------------------------------------------------------------------
+# Simulation
+# -----------------------------------------------------------------------------
+bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' designs/$(1).json)
+
+.PHONY: sim-tile sim-top sim-tile-verilator sim-top-verilator lint
+sim-tile:
+	@mkdir -p $(TILE_DIR)/sim
+	$(call sim_command,$(TILE_LIST),$(SIM_MODELS) $(call bench_files,$(TILE)),$(TILE)_tb,+test=$(TEST)) 2>&1 | tee $(TILE_DIR)/sim/$(TEST).log
+	@$(call bench_verdict,$(TILE_DIR)/sim/$(TEST).log)
+
+sim-top:
+	@mkdir -p $(TOP_DIR)/sim
+	$(call sim_command,$(TILE_LIST) $(TOP_LIST),$(SIM_MODELS) $(call bench_files,$(TOP)),$(TOP)_tb,+test=$(TEST)) 2>&1 | tee $(TOP_DIR)/sim/$(TEST).log
+	@$(call bench_verdict,$(TOP_DIR)/sim/$(TEST).log)
+
+sim-tile-verilator:
+	@mkdir -p $(TILE_DIR)/verilator
+	$(call verilate_command,$(TILE_DIR)/verilator,$(TILE_LIST),$(SIM_MODELS) $(call bench_files,$(TILE)),$(TILE)_tb) > $(TILE_DIR)/verilator/build.log
+	$(TILE_DIR)/verilator/$(TILE)_tb +test=$(TEST) 2>&1 | tee $(TILE_DIR)/verilator/$(TEST).log
+	@$(call bench_verdict,$(TILE_DIR)/verilator/$(TEST).log)
+
+sim-top-verilator:
+	@mkdir -p $(TOP_DIR)/verilator
+	$(call verilate_command,$(TOP_DIR)/verilator,$(TILE_LIST) $(TOP_LIST),$(SIM_MODELS) $(call bench_files,$(TOP)),$(TOP)_tb) > $(TOP_DIR)/verilator/build.log
+	$(TOP_DIR)/verilator/$(TOP)_tb +test=$(TEST) 2>&1 | tee $(TOP_DIR)/verilator/$(TEST).log
+	@$(call bench_verdict,$(TOP_DIR)/verilator/$(TEST).log)
+
+lint:
+	$(LINT) --top-module $(TILE) $(SIM_MODELS) $(TILE_RTL)
+	$(LINT) --top-module $(TOP) $(SIM_MODELS) $(TILE_RTL) $(TOP_RTL)
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+# The early check reads the placed DEF once the layout provides one
+EARLY_TILE_INPUT ?= $(TILE_DIR)/synth.v
+EARLY_TOP_INPUT  ?= $(TOP_DIR)/synth.v
+
+.PHONY: early early-tile early-top bench bench-tile bench-top
+early: early-tile early-top
+early-tile: $(EARLY_TILE_INPUT)
+	signoff run signoff/$(TILE).toml --early $< -j $(THREADS)
+early-top: $(EARLY_TOP_INPUT) abstract-tile
+	signoff run signoff/$(TOP).toml --early $< -j $(THREADS)
+
+# Checks of the sources alone, each in an output folder of its own
+BENCH_CHECKS ?= lock,design,bench,mutants
+bench: bench-tile bench-top
+bench-tile:
+	signoff run signoff/$(TILE).toml --only $(BENCH_CHECKS) -j $(THREADS) --out $(BUILD_DIR)/signoff-bench/$(TILE)
+bench-top:
+	signoff run signoff/$(TOP).toml --only $(BENCH_CHECKS) -j $(THREADS) --out $(BUILD_DIR)/signoff-bench/$(TOP)
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+# LAYOUT_CI names the layout's own targets for CI, where flow/layout.mk sets it
+.PHONY: tools-check ci
+tools-check:
+	@for command in $(TOOL_COMMANDS) signoff python3; do \
+	  command -v $$command > /dev/null || { echo "missing: $$command"; exit 1; }; \
+	done
+	@$(tool_versions)
+
+ci: bench synth equiv-final $(LAYOUT_CI) slvt early
+
+# -----------------------------------------------------------------------------
+# Housekeeping
+# -----------------------------------------------------------------------------
+.PHONY: clean FORCE
+clean:
+	rm -rf $(TILE_DIR) $(TOP_DIR)
+
+FORCE:

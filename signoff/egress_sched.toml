@@ -1,0 +1,43 @@
+# =============================================================================
+# egress_sched.toml  Sign-off configuration of the top level
+# =============================================================================
+
+include = "signoff/egress_sched.limits.toml"
+design = "designs/egress_sched.json"
+
+[files]
+synth = "build/egress_sched/synth.v"
+def   = "build/egress_sched/final.def"
+gds   = "build/egress_sched/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/egress_sched.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/egress_sched.shift.sdc"]
+
+# Hardened tile, from its own layout
+[[macro]]
+name = "sched_tile"
+lef  = "build/sched_tile/sched_tile.lef"
+lib  = { slow = "build/sched_tile/sched_tile_slow.lib", typical = "build/sched_tile/sched_tile_typical.lib", fast = "build/sched_tile/sched_tile_fast.lib" }
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after the floorplan"
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+reason = "asynchronous resets from outside the block, each through its own two-flop synchronizer"
+
+# Power
+[power]
+workload = "test=workload"
