@@ -552,10 +552,35 @@ counted at neither level.
 12 Size
 =======
 
-The size is counted at the first synthesis. ENTRIES is then set within 64 to
-160 to come nearest 326,000 placed cells in all, and the floorplan, the clock
-budget and the outline follow from that value. The figures are recorded in
-runs/.
+The size was counted at the first synthesis at 128 and 160 entries, at the
+slow corner with the LVT and SLVT cells. The counts are below.
+
+============================  ==========  ==========  ===============
+Figure                        Tile, 128   Tile, 160   Top's own logic
+============================  ==========  ==========  ===============
+Cells after synthesis         25,716      31,726      7,702
+Flops                         8,051       10,010      2,907
+Cell area (um2)               4,310       5,333       1,363
+============================  ==========  ==========  ===============
+
+The block holds 8 x 31,726 + 7,702 = 261,510 synthesized cells at 160
+entries, and 278,206 placed cells once buffers and repair are added (taps
+left out). Both lie below the planned 326,000, and 128 entries lies further
+below, so ENTRIES is 160, the top of its range. The top's own logic is far
+below its estimate of 22,000 cells, since the links hold little more than
+registers.
+
+The tile outline follows from its cell area with the scan flops counted. The
+10,010 scan flops take 3,649 um2 against 2,919 um2 as plain flops, which
+brings the cell area to 6,062 um2. At 64% utilization that is a core of
+9,484 um2, drawn as 96.768 x 99.090 um, with the width a multiple of the
+M7 strap pitch of 10.368 um less the channel.
+
+The block outline is 450 x 250 um. Across, four tiles and three channels of
+6.912 um take 407.8 um, the west column 24.192 um and the east column 18.0 um.
+Up, two tiles and one channel take 205.1 um and the south and north strips
+22.4 and 22.5 um. Both sides are multiples of 50 um with the lower left corner
+on the bump lattice.
 
 13 Test
 =======

@@ -1,0 +1,66 @@
+====
+Runs
+====
+
+1 Run Table
+===========
+
+Each run that decided something is listed below, with its record. Slack is
+in ps at the slow corner, with ideal clocks before the clock tree. Overflow
+and DRC counts are given once a run reaches global and detailed routing. Area
+is the cell area of the level's own standard cells, scan flops included from
+placement on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `001 <001-first-synthesis.rst>`__
+     - tile, 128 entries
+     - e978862 (ENTRIES=128)
+     - synthesis
+     - +5 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,310
+   * - `001 <001-first-synthesis.rst>`__
+     - tile, 160 entries
+     - e978862
+     - synthesis
+     - +2 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,333
+   * - `002 <002-trial-placement.rst>`__
+     - tile
+     - 9619a17
+     - detailed placement
+     - +7.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,062 (start)
+   * - `002 <002-trial-placement.rst>`__
+     - top
+     - 9619a17
+     - detailed placement
+     - -472.5
+     - see record
+     - not run
+     - not run
+     - not run
+     - see record
