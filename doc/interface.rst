@@ -125,9 +125,10 @@ Bits     Field        Meaning
 A word is answered "not executed" in the ring cycle after it is taken when the
 core is not ready, when an access is in flight, or when the previous access's
 handshake has not ended. At most one access is executed at a time, and replies
-of executed accesses come in request order. A requester that waits for each
-reply before the next request sees every access executed once the core is
-ready.
+of executed accesses come in request order. The executed reply leaves when the
+acknowledge is seen, before the handshake ends, so a word sent right after it
+is answered "not executed" and must be repeated. A requester that repeats each
+such word sees every access executed once the core is ready.
 
 3.3 Tile ring frame
 -------------------
