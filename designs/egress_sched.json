@@ -68,7 +68,9 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/egress_model_pkg.sv",
-  "macros": [],
+  "macros": [
+    "sched_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/layout.mk",
