@@ -62,7 +62,7 @@
       "+test=equal_ranks",
       "+test=long_wait",
       "+test=credit_edges",
-      "+test=random +seed=1",
+      "+test=random,group_sweep +seed=1",
       "+test=random +seed=2"
     ]
   },

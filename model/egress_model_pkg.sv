@@ -105,6 +105,14 @@ package egress_model_pkg;
     return tile.out.deq_tag;
   endfunction
 
+  // Slot that holds a valid descriptor with the tag, or -1
+  function automatic int tile_slot_of(tile_model tile, bit [11:0] tag);
+    for (int s = 0; s < tile.entries; s++)
+      if (tile.valid[s] && tile.tag[s] == tag)
+        return s;
+    return -1;
+  endfunction
+
   // ===========================================================================
   // Enqueue link
   // ===========================================================================

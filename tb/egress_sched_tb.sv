@@ -1149,6 +1149,118 @@ module egress_sched_tb;
     tick(40);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Runner-ups of the comparator tree
+  // ---------------------------------------------------------------------------
+  // Each pass fills every tile in slot order and makes the groups of slots due
+  // one after another. With credits banked, every extraction hits the
+  // selection in flight, which must then take the runner-up of that group.
+  bit [15:0] sweep_rank[LINKS][160];
+
+  task automatic sweep_pass(string name, int group_size, int spacing);
+    descriptor_t data;
+    bit [11:0]   tags[LINKS][160];
+    bit [15:0]   start_ts;
+    int          expected;
+    int          stop;
+
+    // fill in slot order
+    start_ts = ts_now + 16'd240;
+    for (int i = 0; i < LINKS; i++)
+      for (int slot = 0; slot < entries; slot++) begin
+        data = enqueue(i, sweep_rank[i][slot], start_ts + 16'(spacing * (slot / group_size)));
+        tags[i][slot] = data.tag;
+      end
+    expected = tags_out + LINKS * entries;
+    tick(entries + 40);
+    for (int i = 0; i < LINKS; i++)
+      for (int slot = 0; slot < entries; slot++)
+        if (tile_slot_of(model.tiles[i], tags[i][slot]) != slot) begin
+          fail($sformatf("group_sweep: %s descriptor %0d of link %0d is not in its slot", name, slot, i));
+          break;
+        end
+
+    // groups in turn
+    stop = cycle + 240 + spacing * (entries / group_size) + 60;
+    while (tags_out < expected && cycle < stop)
+      tick();
+    if (tags_out != expected)
+      fail($sformatf("group_sweep: %s pass left %0d descriptors", name, expected - tags_out));
+    tick(4);
+  endtask
+
+  task automatic test_group_sweep();
+    int role[LINKS][160];
+    int order[4];
+
+    // Descriptors left over from an earlier test in the same run would take
+    // the first slots after the reset, so they are dropped before it.
+    for (int i = 0; i < LINKS; i++) begin
+      foreach (pending[i][k])
+        tag_reserved[i][pending[i][k].tag] = 0;
+      pending[i].delete();
+    end
+    startup();
+    ts_step            = 1;
+    ts_jump            = 0;
+    credit_probability = 100;
+    for (int i = 0; i < LINKS; i++) begin
+      credit_period[i] = 2;
+      credit_phase[i]  = i % 2;
+    end
+
+    // Random order of the leaves of every group of four
+    for (int i = 0; i < LINKS; i++)
+      for (int quad = 0; quad < entries / 4; quad++) begin
+        order = '{0, 1, 2, 3};
+        for (int k = 3; k > 0; k--) begin
+          int pick;
+          int kept;
+          pick        = random_range(0, k);
+          kept        = order[k];
+          order[k]    = order[pick];
+          order[pick] = kept;
+        end
+        for (int k = 0; k < 4; k++)
+          role[i][4 * quad + order[k]] = k;
+      end
+
+    // Groups of four, random ranks. The leaf of role 1 holds the lowest rank,
+    // so that the leaves of roles 0, 2 and 3 are each a runner-up here.
+    for (int i = 0; i < LINKS; i++)
+      for (int quad = 0; quad < entries / 4; quad++) begin
+        bit [15:0] value[4];
+        int        next;
+        foreach (value[k])
+          value[k] = 16'(random_word());
+        value.sort();
+        next = 1;
+        for (int k = 0; k < 4; k++)
+          if (role[i][4 * quad + k] == 1)
+            sweep_rank[i][4 * quad + k] = value[0];
+          else
+            sweep_rank[i][4 * quad + k] = value[next++];
+      end
+    sweep_pass("four", 4, 14);
+
+    // Groups of eight, ranks 0xfff8 to 0xffff in the order L0 L1 U0 L2 U1 U2
+    // L3 U3 (lower and upper group of four, by role). Each runner-up then
+    // meets the best of the other group one rank below it, and a cleared rank
+    // bit from 3 up turns the comparison. The second pass reverses the roles,
+    // so every leaf is a runner-up in one of the two.
+    for (int pass = 0; pass < 2; pass++) begin
+      int position[2][4] = '{'{0, 1, 3, 6}, '{2, 4, 5, 7}};
+      for (int i = 0; i < LINKS; i++)
+        for (int slot = 0; slot < entries; slot++) begin
+          int leaf_role;
+          leaf_role = pass == 0 ? role[i][slot] : 3 - role[i][slot];
+          sweep_rank[i][slot] = 16'hfff8 + 16'(position[(slot / 4) % 2][leaf_role]);
+        end
+      sweep_pass(pass == 0 ? "eight" : "eight reversed", 8, 22);
+    end
+    stop_traffic();
+  endtask
+
   // ===========================================================================
   // Run
   // ===========================================================================
@@ -1163,6 +1275,24 @@ module egress_sched_tb;
       $display("BENCH FAIL %0d failures in %s", failures, test_name);
     $finish;
   endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "core_reset":   test_core_reset();
+      "ring_reset":   test_ring_reset();
+      "ring":         test_ring();
+      "idle_gaps":    test_idle_gaps();
+      "credit_empty": test_credit_empty();
+      "equal_ranks":  test_equal_ranks();
+      "long_wait":    test_long_wait();
+      "credit_edges": test_credit_edges();
+      "random":       test_random();
+      "group_sweep":  test_group_sweep();
+      default:        fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
 
   initial begin
     #3;
@@ -1180,20 +1310,16 @@ module egress_sched_tb;
     end
     $display("test %s, seed %0d, clk %0d ps, ring_clk %0d ps", test_name, seed, clk_period_ps, ring_period_ps);
 
-    case (test_name)
-      "workload":     test_workload();
-      "latency":      test_latency();
-      "core_reset":   test_core_reset();
-      "ring_reset":   test_ring_reset();
-      "ring":         test_ring();
-      "idle_gaps":    test_idle_gaps();
-      "credit_empty": test_credit_empty();
-      "equal_ranks":  test_equal_ranks();
-      "long_wait":    test_long_wait();
-      "credit_edges": test_credit_edges();
-      "random":       test_random();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A run may list several tests, separated by commas
+    begin
+      int start;
+      start = 0;
+      for (int k = 0; k <= test_name.len(); k++)
+        if (k == test_name.len() || test_name[k] == ",") begin
+          run_test(test_name.substr(start, k - 1));
+          start = k + 1;
+        end
+    end
 
     ring_idle();
     tick(20);
