@@ -33,24 +33,31 @@ lay in the bench's prediction of that cycle, and it passes since.
 =========
 
 Both levels passed the mutant bars (26 of 30 over all modules, 14 of 20 in
-control logic). The check took 567 s at the tile and 793 s at the top, on
-four cores. The survivors are below, with what follows for each.
+control logic) on the benches of commit c099e41. The check took 567 s at the
+tile and 793 s at the top, on four cores. A later run in CI at the top drew
+one more runner-up survivor and failed with 25 of 30. The block bench then
+got a group sweep (commit ae68d7f), after which the top catches 28 of 30 and
+20 of 20 in control logic. The survivors are below, with what follows for
+each.
 
 ==============  ===============================================  ==========================================
 Level, number   Mutant                                           Outcome
 ==============  ===============================================  ==========================================
-tile 3          Bit 6 of the due constant in slot 37             New test: every slot held at the due boundary
-tile 8          Runner-up of quad 24 never present              New test: each group alone, extracted in turn
-tile 20         Rank bit 7 of slot 53 in a quad compare          New test: single-bit rank walks per group
+tile 3          Bit 6 of the due constant in slot 37             Survives; a test that holds every slot at the due boundary is open
+tile 8          Runner-up of quad 24 never present              Survives in the tile bench; the block's group sweep catches this class
+tile 20         Rank bit 7 of slot 53 in a quad compare          Survives; single-bit rank walks per group are open
 tile 92         Activity stuck high                              Stage registers load more often; no port shows it
 tile 98         Even stages load in both phases                  As above
 tile 105        Odd stages load outside reset too                As above
 tile 109        Odd stages load while idle                       As above
-top 10          One entry gate clocked on the inverted clock     Writes half a cycle early; no port shows it
+top 10          One entry gate clocked on the inverted clock     Same data written half a cycle early; no port shows it
 top 13          Even stages load in both phases (tile 4)         As tile 98
-top 22, 27      Runner-up of a quad (tiles 4 and 2)              Same class as tile 8; the block bench has no per-group sweep
+top 20, 22, 27  Runner-up of a quad (tiles 2 and 4)              Caught by the group sweep
 ==============  ===============================================  ==========================================
 
 The enable survivors change only when tree stage registers load. Every
 extra load takes a value that no later stage reads before it is loaded again
-in its own phase, so these mutants cost power and change no output.
+in its own phase, so these mutants cost power and change no output. The
+inverted entry gate writes the same data, which the input register holds all
+cycle, at the falling edge of the write cycle, and nothing reads a slot's data
+while it is free.
