@@ -96,6 +96,13 @@ set power_only_layers            {M8 M9}
 set chain_max_flops   1200
 
 #------------------------------------------------------------------------------
+# Repair behind the clock tree
+#------------------------------------------------------------------------------
+# Hold is repaired to this many ps past the SDC's uncertainty, because flat
+# timing of the whole block reads hold inside a tile a few ps worse.
+set hold_margin       6
+
+#------------------------------------------------------------------------------
 # Shared procedures
 #------------------------------------------------------------------------------
 proc level_dir {design} {
@@ -119,14 +126,16 @@ proc read_platform_lefs {} {
   }
 }
 
-proc read_platform_libs {corner} {
+# With scene set, the libraries belong to that timing corner alone.
+proc read_platform_libs {corner {scene ""}} {
   set corner_tag $::corner_tag($corner)
   set lib_dir $::platform_dir/lib/NLDM
+  set scene_option [expr {$scene eq "" ? {} : [list -corner $scene]}]
   foreach {tag name} $::vt_flavours {
     foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${name}_${corner_tag}_nldm_2*.lib.gz] 0]
+      read_liberty {*}$scene_option [lindex [glob $lib_dir/asap7sc7p5t_${group}_${name}_${corner_tag}_nldm_2*.lib.gz] 0]
     }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${name}_${corner_tag}_nldm_220123.lib
+    read_liberty {*}$scene_option $lib_dir/asap7sc7p5t_SEQ_${name}_${corner_tag}_nldm_220123.lib
   }
 }
 
@@ -147,15 +156,27 @@ proc set_cell_limits {} {
 }
 
 # The top times each tile by the view of the placed tile for the corner.
-proc read_level_libs {design corner} {
-  read_platform_libs $corner
+# From the clock tree on, the stages set tile_view to the routed tile's view,
+# which holds the tile's own clock insertion delay.
+set tile_view sched_tile
+
+proc read_level_libs {design corner {scene ""}} {
+  read_platform_libs $corner $scene
   if {$design eq "egress_sched"} {
-    read_liberty [level_dir sched_tile]/sched_tile_$corner.lib
+    read_liberty {*}[expr {$scene eq "" ? {} : [list -corner $scene]}] [level_dir sched_tile]/${::tile_view}_$corner.lib
   }
 }
 
-proc load_stage {design stage corner sdc} {
-  read_level_libs $design $corner
+# Several corners, such as {slow fast}, are timed together in one session.
+proc load_stage {design stage corners sdc} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      read_level_libs $design $corner $corner
+    }
+  } else {
+    read_level_libs $design $corners
+  }
   read_db [level_dir $design]/$stage.odb
   set_thread_count $::thread_count
   set_wire_values
@@ -406,4 +427,190 @@ proc write_chain_report {design groups} {
     }
   }
   close $report
+}
+
+#------------------------------------------------------------------------------
+# Port buffers
+#------------------------------------------------------------------------------
+# Sign-off wants a buffer behind every input, also in front of a register,
+# and repair adds none where an input drives a few cells. Names are kept
+# free of brackets, which the netlist and the SPEF escape apart.
+proc buffer_bare_inputs {} {
+  set block       [ord::get_db_block]
+  set core        [$block getCoreArea]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    lappend clock_ports {*}[get_full_name [get_property $clock sources]]
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && ![regexp {^(BUF|INV)} [$master getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set pin_box [$bterm getBBox]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [dbu 1.0])}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [dbu $::row_height])}]
+    set name [string trim [regsub -all {\W+} [$bterm getName] _] _]
+    insert_buffer -buffer_cell $::buffer_cell -net [$net getName] -location [list [microns $x] [microns $y]] \
+      -buffer_name ${name}_buffer -net_name ${name}_buffered
+    puts "port buffer: [$bterm getName]"
+  }
+}
+
+# Behind the clock tree the port delays count from the mean clock arrival at
+# the registers, which moves with every change of the wires. The SDC is read
+# again then, after the parasitics are estimated.
+proc read_clocked_sdc {sdc} {
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+}
+
+#------------------------------------------------------------------------------
+# Detailed routing and repair on routed wires
+#------------------------------------------------------------------------------
+proc route_in_detail {design drc_report} {
+  detailed_route \
+    -bottom_routing_layer [lindex [split $::signal_layers($design) -] 0] \
+    -top_routing_layer    $::top_layer($design) \
+    -output_drc           $drc_report \
+    -verbose 1
+  puts "router violations: [count_markers $drc_report]"
+}
+
+# The timer takes the extracted wires by way of a SPEF file. The SDC is read
+# again on them, since the port delays follow the mean clock arrival.
+proc extract_wires {dir sdc} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $dir/detail_route.spef
+  read_spef $dir/detail_route.spef
+  read_clocked_sdc $sdc
+}
+
+# Master and place of every cell, to find what a repair has changed
+proc cell_snapshot {} {
+  set snapshot {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $snapshot
+}
+
+# The wires of every net on a new, resized or moved cell are removed, so that
+# the next global and detailed routing route these nets again.
+proc unroute_changed_nets {snapshot} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $snapshot [$inst getName]] && [dict get $snapshot [$inst getName]] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [dict size $nets]
+}
+
+#------------------------------------------------------------------------------
+# Stage reports
+#------------------------------------------------------------------------------
+proc seconds_to_ps {seconds} {
+  return [format %.1f [expr {$seconds * 1e12}]]
+}
+
+proc count_markers {drc_report} {
+  set file [open $drc_report r]
+  set count [regexp -all -line {^violation type} [read $file]]
+  close $file
+  return $count
+}
+
+# Setup and hold of each corner on one line each, also printed for the log.
+proc report_corner_slack {design stage} {
+  set report [open [level_dir $design]/reports/${stage}_slack.txt w]
+  puts $report [format "%-8s %12s %12s %12s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+  foreach scene [sta::scenes] {
+    set line [format "%-8s %12s %12s %12s %12s" [$scene name] \
+      [seconds_to_ps [sta::worst_slack_scene $scene max]] \
+      [seconds_to_ps [sta::total_negative_slack_scene_cmd $scene max]] \
+      [seconds_to_ps [sta::worst_slack_scene $scene min]] \
+      [seconds_to_ps [sta::total_negative_slack_scene_cmd $scene min]]]
+    puts $report $line
+    puts "slack $stage $line"
+  }
+  close $report
+}
+
+# Arrival of the rising clock edge at one pin and corner, midway between its
+# early and late value, so that the derates do not count as skew.
+proc clock_pin_arrival {pin corner} {
+  sta::with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc write_arrivals {design stage corner what arrivals} {
+  set count [llength $arrivals]
+  set least [tcl::mathfunc::min {*}$arrivals]
+  set most  [tcl::mathfunc::max {*}$arrivals]
+  set mean  [expr {[tcl::mathop::+ {*}$arrivals] / $count}]
+
+  set report [open [level_dir $design]/reports/${stage}_[string map {" " _} $what].txt w]
+  puts $report [format "%-26s %10s"       "corner"           $corner]
+  puts $report [format "%-26s %10d"       $what              $count]
+  puts $report [format "%-26s %10.1f ps"  "least arrival"    $least]
+  puts $report [format "%-26s %10.1f ps"  "mean arrival"     $mean]
+  puts $report [format "%-26s %10.1f ps"  "greatest arrival" $most]
+  puts $report [format "%-26s %10.1f ps"  "spread"           [expr {$most - $least}]]
+  close $report
+  puts [format "%s %s %s: arrival %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
+    $what $stage $corner $least $most $mean [expr {$most - $least}]]
+}
+
+proc report_clock_arrivals {design stage corner} {
+  set arrivals {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_macro]} {
+      continue
+    }
+    set arrival [clock_pin_arrival $pin $corner]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  write_arrivals $design $stage $corner "clock" $arrivals
+}
+
+proc report_tile_pin_arrivals {design stage corner} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set arrival [clock_pin_arrival [get_pins [$inst getName]/clk] $corner]
+      lappend arrivals $arrival
+      puts [format "tile clock pin %s: %.1f ps" [$inst getName] $arrival]
+    }
+  }
+  write_arrivals $design $stage $corner "tile clock pins" $arrivals
 }

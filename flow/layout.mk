@@ -20,8 +20,15 @@ SLVT_TOP_INPUT   := $(TOP_DIR)/placed.def
 
 LAYOUT_CI := layout floorplan-check
 
-# The last stage so far, whose netlist the equivalence check reads
-FINAL_STAGE ?= placed
+# The routed stage, whose netlist the equivalence check reads
+FINAL_STAGE ?= final
+
+# Kit files for the GDS
+KIT_DIR       ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT_LEFS      := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                 $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+KIT_GDS       := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 # -----------------------------------------------------------------------------
 # Stage rule
@@ -36,8 +43,26 @@ $(1)/stamps/$(2).sum: $(5) FORCE
 $(3): $(1)/stamps/$(2).sum
 	@mkdir -p $(1)/logs
 	@echo "layout $(notdir $(1)) $(2)"
-	@$(LAYOUT_ENV) $(6) $$(PNR) $(4) > $(1)/logs/$(2).log 2>&1 || { tail -30 $(1)/logs/$(2).log; exit 1; }
-	@grep -h -E '^(worst slack|scan|supply pins|port registers|column|cells over|nets across)' $(1)/logs/$(2).log || true
+	@start=$$$$(date +%s); \
+	  $(LAYOUT_ENV) $(6) $$(PNR) $(4) > $(1)/logs/$(2).log 2>&1 || { tail -30 $(1)/logs/$(2).log; exit 1; }; \
+	  echo "run time: $$$$(( $$$$(date +%s) - start )) s" | tee -a $(1)/logs/$(2).log
+	@grep -h -E '^(worst slack|scan|supply pins|port registers|column|cells over|nets across|clock |slack |overflow|antenna violations|router violations|cells:|port buffer|nets routed again|tile clock)' $(1)/logs/$(2).log || true
+endef
+
+# $(call gds_stage,LEVEL_DIR,LEFS,CELL_GDS)
+# Streams the final DEF to GDS with the kit's cell layouts as instances.
+define gds_stage
+$(1)/stamps/gds.sum: $(1)/final.def flow/stream_gds.py $(2) $(3) FORCE
+	$$(call write_stamp,$(1)/final.def flow/stream_gds.py $(2) $(3),)
+
+$(1)/final.gds: $(1)/stamps/gds.sum
+	@mkdir -p $(1)/logs
+	@echo "layout $(notdir $(1)) gds"
+	@start=$$$$(date +%s); \
+	  $(LAYOUT_PYTHON) flow/stream_gds.py --def $(1)/final.def --out $$@ --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	  --lef $(2) --cells $(3) > $(1)/logs/gds.log 2>&1 || { tail -30 $(1)/logs/gds.log; exit 1; }; \
+	  echo "run time: $$$$(( $$$$(date +%s) - start )) s" | tee -a $(1)/logs/gds.log
+	@grep -h '^gds' $(1)/logs/gds.log
 endef
 
 # $(call picture_stage,LEVEL_DIR,LEVEL,INPUTS)
@@ -82,6 +107,23 @@ $(eval $(call picture_stage,$(TILE_DIR),tile,\
 $(TILE_DIR)/%.def: $(TILE_DIR)/%.odb ;
 $(TILE_DIR)/$(TILE).lef: $(TILE_DIR)/$(TILE)_slow.lib ;
 
+# Clock tree and routing
+$(eval $(call layout_stage,$(TILE_DIR),cts,$(TILE_DIR)/cts.odb,flow/tile/cts.tcl,\
+  $(TILE_DIR)/placed.odb $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/cts.tcl,SDC=$(TILE_SDC)))
+$(eval $(call layout_stage,$(TILE_DIR),global_route,$(TILE_DIR)/global_route.odb,flow/tile/global_route.tcl,\
+  $(TILE_DIR)/cts.odb $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/global_route.tcl,SDC=$(TILE_SDC)))
+$(eval $(call layout_stage,$(TILE_DIR),detail_route,$(TILE_DIR)/detail_route.odb,flow/tile/detail_route.tcl,\
+  $(TILE_DIR)/global_route.odb $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/detail_route.tcl,SDC=$(TILE_SDC)))
+$(eval $(call layout_stage,$(TILE_DIR),final,$(TILE_DIR)/final.odb,flow/tile/final.tcl,\
+  $(TILE_DIR)/detail_route.odb $(LAYOUT_COMMON) flow/tile/final.tcl,))
+$(eval $(call gds_stage,$(TILE_DIR),$(KIT_LEFS),$(KIT_GDS)))
+
+# Timing views of the routed tile, with its clock tree on extracted wires
+$(foreach corner,slow typical fast,$(eval $(call layout_stage,$(TILE_DIR),abstract_final_$(corner),$(TILE_DIR)/$(TILE)_final_$(corner).lib,\
+  flow/tile/abstract.tcl,$(TILE_DIR)/final.odb $(TILE_DIR)/final.spef $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/abstract.tcl,\
+  SDC=$(TILE_SDC) CORNER=$(corner) STAGE=final)))
+$(TILE_DIR)/final.spef: $(TILE_DIR)/final.odb ;
+
 # -----------------------------------------------------------------------------
 # Block
 # -----------------------------------------------------------------------------
@@ -108,26 +150,50 @@ $(eval $(call picture_stage,$(TOP_DIR),top,\
 
 $(TOP_DIR)/%.def: $(TOP_DIR)/%.odb ;
 
+# Clock tree and routing, on the views of the routed tile
+TOP_ROUTE_VIEWS := $(TILE_DIR)/$(TILE).lef $(TILE_DIR)/$(TILE)_final_slow.lib $(TILE_DIR)/$(TILE)_final_fast.lib
+
+$(eval $(call layout_stage,$(TOP_DIR),cts,$(TOP_DIR)/cts.odb,flow/top/cts.tcl,\
+  $(TOP_DIR)/placed.odb $(TOP_SDC) $(TOP_ROUTE_VIEWS) $(LAYOUT_COMMON) flow/top/cts.tcl,SDC=$(TOP_SDC)))
+$(eval $(call layout_stage,$(TOP_DIR),global_route,$(TOP_DIR)/global_route.odb,flow/top/global_route.tcl,\
+  $(TOP_DIR)/cts.odb $(TOP_SDC) $(TOP_ROUTE_VIEWS) $(LAYOUT_COMMON) flow/top/global_route.tcl,SDC=$(TOP_SDC)))
+$(eval $(call layout_stage,$(TOP_DIR),detail_route,$(TOP_DIR)/detail_route.odb,flow/top/detail_route.tcl,\
+  $(TOP_DIR)/global_route.odb $(TOP_SDC) $(TOP_ROUTE_VIEWS) $(LAYOUT_COMMON) flow/top/detail_route.tcl,SDC=$(TOP_SDC)))
+$(eval $(call layout_stage,$(TOP_DIR),final,$(TOP_DIR)/final.odb,flow/top/final.tcl,\
+  $(TOP_DIR)/detail_route.odb $(TILE_DIR)/$(TILE).lef $(LAYOUT_COMMON) flow/top/final.tcl,))
+$(eval $(call gds_stage,$(TOP_DIR),$(KIT_LEFS) $(TILE_DIR)/$(TILE).lef,$(KIT_GDS) $(TILE_DIR)/final.gds))
+
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
 LAYOUT_STAGES := floorplan power scan_swap global_place scan_stitch placed
+ROUTE_STAGES  := cts global_route detail_route final
 
 .PHONY: layout layout-tile layout-top pictures abstract-tile timing-tile timing-top netlist-tile netlist-top \
         $(addsuffix -tile,$(LAYOUT_STAGES)) $(addsuffix -top,$(LAYOUT_STAGES)) \
+        $(addsuffix -tile,$(ROUTE_STAGES)) $(addsuffix -top,$(ROUTE_STAGES)) \
+        route route-tile route-top gds-tile gds-top abstract-final-tile \
         floorplan-check floorplan-check-tile floorplan-check-top floorplan-check-bad bump-sources
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(stage)-tile: $(TILE_DIR)/$(stage).odb))
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(stage)-top: $(TOP_DIR)/$(stage).odb))
+$(foreach stage,$(ROUTE_STAGES),$(eval $(stage)-tile: $(TILE_DIR)/$(stage).odb))
+$(foreach stage,$(ROUTE_STAGES),$(eval $(stage)-top: $(TOP_DIR)/$(stage).odb))
 
 abstract-tile: $(TILE_DIR)/$(TILE)_slow.lib $(TILE_DIR)/$(TILE)_typical.lib $(TILE_DIR)/$(TILE)_fast.lib
 timing-tile: $(TILE_DIR)/reports/placed_timing.rpt
 timing-top: $(TOP_DIR)/reports/placed_timing.rpt
 netlist-tile: $(TILE_DIR)/$(FINAL_STAGE).v
 netlist-top: $(TOP_DIR)/$(FINAL_STAGE).v
-layout-tile: placed-tile timing-tile abstract-tile netlist-tile
-layout-top: placed-top timing-top netlist-top
+layout-tile: placed-tile timing-tile abstract-tile route-tile netlist-tile
+layout-top: placed-top timing-top route-top netlist-top
 layout: layout-tile layout-top
+gds-tile: $(TILE_DIR)/final.gds
+gds-top: $(TOP_DIR)/final.gds
+abstract-final-tile: $(foreach corner,slow typical fast,$(TILE_DIR)/$(TILE)_final_$(corner).lib)
+route-tile: final-tile gds-tile abstract-final-tile
+route-top: final-top gds-top
+route: route-tile route-top
 pictures: $(IMAGE_DIR)/$(TILE).png $(IMAGE_DIR)/$(TOP).png
 
 # -----------------------------------------------------------------------------
@@ -159,5 +225,8 @@ floorplan-check-bad:
 # -----------------------------------------------------------------------------
 # Bump feed points for the sign-off configuration
 # -----------------------------------------------------------------------------
+# The power table of the block's sign-off configuration is generated here
+# and committed.
 bump-sources: $(TOP_DIR)/power.def
-	@tclsh scripts/bump_sources.tcl $<
+	@tclsh scripts/bump_sources.tcl $< > signoff/$(TOP).power.toml
+	@echo "bump feed points written to signoff/$(TOP).power.toml"

@@ -201,6 +201,18 @@ foreach cell [get_cells $west_units] {
   }
 }
 
+# The read multiplexers of the enqueue FIFOs stay with their slots. Left
+# free, they settle in the strips by the tiles, and then every slot bit of
+# a link crosses from the column into a strip: about 1,900 nets for each
+# strip, where its edge with the column has some 1,100 tracks.
+set slot_outputs [get_pins -of_objects [get_cells g_link*.u_enq_link.slot_*] -filter "direction == output"]
+foreach cell [get_fanout -from $slot_outputs -only_cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {![$inst isFixed] && ![[$inst getMaster] isBlock] && ![get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+    lappend members(west) $inst
+  }
+}
+
 #------------------------------------------------------------------------------
 # Ring registers between the rows
 #------------------------------------------------------------------------------
@@ -308,9 +320,12 @@ foreach name $crossing_nets {
   }
   set x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 
+  # A name with brackets would be escaped apart in the netlist and the SPEF,
+  # which leaves the repeater's nets without parasitics at sign-off.
+  set base [string trim [regsub -all {\W+} $name _] _]
   unset_dont_touch [get_nets $name]
   set repeater [insert_buffer -buffer_cell $repeater_cell -net $name -location [list $x $y] \
-    -buffer_name ${name}_repeater -net_name ${name}_across]
+    -buffer_name ${base}_repeater -net_name ${base}_across]
   set_net_routing -reset [get_nets $name]
   set_dont_touch [get_nets -of_objects [get_pins -of_objects $repeater -filter "direction == output"]]
 }
