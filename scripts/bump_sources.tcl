@@ -56,7 +56,9 @@ foreach net {VDD VSS} {
   }
 }
 
+puts "# [file tail $def_file]: bump feed points, written by scripts/bump_sources.tcl (make bump-sources)"
 puts "\[power\]"
+puts "workload = \"test=workload\""
 foreach net {VDD VSS} {
   puts "sources.$net = \["
   puts "  [join $points($net) ",\n  "],"

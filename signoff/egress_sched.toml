@@ -2,7 +2,7 @@
 # egress_sched.toml  Sign-off configuration of the top level
 # =============================================================================
 
-include = "signoff/egress_sched.limits.toml"
+include = ["signoff/egress_sched.limits.toml", "signoff/egress_sched.power.toml"]
 design = "designs/egress_sched.json"
 
 [files]
@@ -19,11 +19,12 @@ sdc  = ["constraints/egress_sched.func.sdc"]
 name = "shift"
 sdc  = ["constraints/egress_sched.shift.sdc"]
 
-# Hardened tile, from its own layout
+# Hardened tile, from its routed layout
 [[macro]]
 name = "sched_tile"
 lef  = "build/sched_tile/sched_tile.lef"
-lib  = { slow = "build/sched_tile/sched_tile_slow.lib", typical = "build/sched_tile/sched_tile_typical.lib", fast = "build/sched_tile/sched_tile_fast.lib" }
+gds  = "build/sched_tile/final.gds"
+lib  = { slow = "build/sched_tile/sched_tile_final_slow.lib", typical = "build/sched_tile/sched_tile_final_typical.lib", fast = "build/sched_tile/sched_tile_final_fast.lib" }
 
 # Scan
 [[inserted]]
@@ -38,6 +39,4 @@ scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 reason = "asynchronous resets from outside the block, each through its own two-flop synchronizer"
 
-# Power
-[power]
-workload = "test=workload"
+# Power: the workload and the bump feed points stand in egress_sched.power.toml
