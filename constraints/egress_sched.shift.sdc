@@ -126,6 +126,11 @@ set_false_path -hold -from $core_ready -to $core_ready_sync
 # rst_n and ring_rst_n reach only the first stage of their synchronizers.
 # They keep the bound of functional mode and have no hold check.
 
+# Each reset is taken as launched by its own domain's clock, so that the bound
+# below has a start point and the synchronizer's input is not left untimed.
+set_input_delay 0 -clock scan_clk      [get_ports rst_n]
+set_input_delay 0 -clock scan_ring_clk [get_ports ring_rst_n]
+
 set core_reset_sync [get_cells u_core_reset_sync.u_sync.capture*]
 set ring_reset_sync [get_cells u_ring_reset_sync.u_sync.capture*]
 
