@@ -27,7 +27,10 @@ TEST ?= workload
 SIM_MODELS ?=
 
 include tools/tools.mk
+-include tools/checks.mk
 -include flow/layout.mk
+-include flow/gate.mk
+-include flow/signoff_scripts.mk
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -187,7 +190,42 @@ tools-check:
 	done
 	@$(tool_versions)
 
-ci: bench synth equiv-final $(LAYOUT_CI) slvt early
+ci: bench synth equiv-final $(LAYOUT_CI) slvt early ci-gate
+
+# The gate reads the routed levels and builds nothing itself
+.PHONY: ci-gate
+ci-gate: $(LAYOUT_CI)
+	$(MAKE) route-gate
+
+# -----------------------------------------------------------------------------
+# Whole sign-off and hand-off
+# -----------------------------------------------------------------------------
+# The tile is signed off first, because the block's run reads the tile's
+# report. The project's own scripts follow the command.
+OWN_CHECKS ?= floorplan-check slvt route-gate scan-shift xcheck flat-timing clock-hierarchy ir-maps
+
+.PHONY: signoff signoff-tile signoff-top own-checks handoff
+signoff: signoff-top own-checks
+signoff-tile: layout-tile
+	signoff run signoff/$(TILE).toml -j $(THREADS)
+signoff-top: signoff-tile layout-top
+	signoff run signoff/$(TOP).toml -j $(THREADS)
+own-checks: signoff-top
+	$(MAKE) $(OWN_CHECKS)
+
+# Views for the chip top, each level in a folder of its own
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+
+handoff: layout
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)/$(TILE) $(HANDOFF_DIR)/$(TOP)
+	cp $(TILE_DIR)/final.gds $(TILE_DIR)/$(TILE).lef $(TILE_DIR)/final.v $(TILE_DIR)/final.spef $(HANDOFF_DIR)/$(TILE)/
+	for corner in slow typical fast; do cp $(TILE_DIR)/$(TILE)_final_$$corner.lib $(HANDOFF_DIR)/$(TILE)/$(TILE)_$$corner.lib; done
+	cp constraints/$(TILE).func.sdc constraints/$(TILE).shift.sdc $(HANDOFF_DIR)/$(TILE)/
+	cp $(TOP_DIR)/final.gds $(TOP_DIR)/$(TOP).lef $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(HANDOFF_DIR)/$(TOP)/
+	for corner in slow typical fast; do cp $(TOP_DIR)/$(TOP)_$$corner.lib $(HANDOFF_DIR)/$(TOP)/; done
+	cp constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(HANDOFF_DIR)/$(TOP)/
+	@ls -l $(HANDOFF_DIR)/*
 
 # -----------------------------------------------------------------------------
 # Housekeeping

@@ -12,11 +12,11 @@ IMAGE_DIR     ?= doc/images
 # Pictures need a viewer with a display, which the router lacks
 LAYOUT_VIEWER ?= QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
-# The early check and the SLVT share read the placed levels
+# The early check reads the placed levels, the SLVT share the routed ones
 EARLY_TILE_INPUT := $(TILE_DIR)/placed.def
 EARLY_TOP_INPUT  := $(TOP_DIR)/placed.def
-SLVT_TILE_INPUT  := $(TILE_DIR)/placed.def
-SLVT_TOP_INPUT   := $(TOP_DIR)/placed.def
+SLVT_TILE_INPUT  := $(TILE_DIR)/final.def
+SLVT_TOP_INPUT   := $(TOP_DIR)/final.def
 
 LAYOUT_CI := layout floorplan-check
 
@@ -163,6 +163,13 @@ $(eval $(call layout_stage,$(TOP_DIR),final,$(TOP_DIR)/final.odb,flow/top/final.
   $(TOP_DIR)/detail_route.odb $(TILE_DIR)/$(TILE).lef $(LAYOUT_COMMON) flow/top/final.tcl,))
 $(eval $(call gds_stage,$(TOP_DIR),$(KIT_LEFS) $(TILE_DIR)/$(TILE).lef,$(KIT_GDS) $(TILE_DIR)/final.gds))
 
+# Views of the routed block for the chip top
+$(foreach corner,slow typical fast,$(eval $(call layout_stage,$(TOP_DIR),abstract_$(corner),$(TOP_DIR)/$(TOP)_$(corner).lib,\
+  flow/top/abstract.tcl,$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_SDC) $(TOP_ROUTE_VIEWS) $(TILE_DIR)/$(TILE)_final_typical.lib \
+  $(LAYOUT_COMMON) flow/top/abstract.tcl,SDC=$(TOP_SDC) CORNER=$(corner))))
+$(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb ;
+$(TOP_DIR)/$(TOP).lef: $(TOP_DIR)/$(TOP)_slow.lib ;
+
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
@@ -172,7 +179,7 @@ ROUTE_STAGES  := cts global_route detail_route final
 .PHONY: layout layout-tile layout-top pictures abstract-tile timing-tile timing-top netlist-tile netlist-top \
         $(addsuffix -tile,$(LAYOUT_STAGES)) $(addsuffix -top,$(LAYOUT_STAGES)) \
         $(addsuffix -tile,$(ROUTE_STAGES)) $(addsuffix -top,$(ROUTE_STAGES)) \
-        route route-tile route-top gds-tile gds-top abstract-final-tile \
+        route route-tile route-top gds-tile gds-top abstract-final-tile abstract-top \
         floorplan-check floorplan-check-tile floorplan-check-top floorplan-check-bad bump-sources
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(stage)-tile: $(TILE_DIR)/$(stage).odb))
@@ -192,7 +199,8 @@ gds-tile: $(TILE_DIR)/final.gds
 gds-top: $(TOP_DIR)/final.gds
 abstract-final-tile: $(foreach corner,slow typical fast,$(TILE_DIR)/$(TILE)_final_$(corner).lib)
 route-tile: final-tile gds-tile abstract-final-tile
-route-top: final-top gds-top
+route-top: final-top gds-top abstract-top
+abstract-top: $(foreach corner,slow typical fast,$(TOP_DIR)/$(TOP)_$(corner).lib)
 route: route-tile route-top
 pictures: $(IMAGE_DIR)/$(TILE).png $(IMAGE_DIR)/$(TOP).png
 
