@@ -1,0 +1,82 @@
+# =============================================================================
+# signoff_scripts.mk  Flat timing and clock checks of both levels
+# =============================================================================
+
+FLAT_DIR     := $(BUILD_DIR)/flat
+FLAT_THREADS := 4
+FLAT_CASES   := tests/cases
+
+# The scripts start one session for each corner (and mode) with FLAT_SESSION
+FLAT_ENV = LAYOUT_BUILD=$(BUILD_DIR) THREADS=$(THREADS) FLAT_SESSION="$(PNR)"
+
+FLAT_TARGETS := flat-netlists flat-timing flat-timing-bad clock-hierarchy clock-hierarchy-bad
+
+.PHONY: $(FLAT_TARGETS)
+
+# Every session runs on FLAT_THREADS threads, whatever THREADS the layout uses
+$(FLAT_TARGETS): override THREADS := $(FLAT_THREADS)
+
+# -----------------------------------------------------------------------------
+# Netlists of the routed levels
+# -----------------------------------------------------------------------------
+# The netlists are written from final.odb on every call, because a rule on
+# final.odb would let make run the layout stages behind it.
+flat-netlists:
+	@mkdir -p $(FLAT_DIR)/logs
+	@for design in $(TILE) $(TOP); do \
+	  $(FLAT_ENV) DESIGN=$$design $(PNR) flow/flat_netlist.tcl > $(FLAT_DIR)/logs/netlist_$$design.log 2>&1 || \
+	    { tail -20 $(FLAT_DIR)/logs/netlist_$$design.log; exit 1; }; \
+	done
+	@echo "flat netlists: $(FLAT_DIR)/$(TILE).v $(FLAT_DIR)/$(TOP).v"
+
+# -----------------------------------------------------------------------------
+# Flat timing, slow and fast corners, functional and shift modes
+# -----------------------------------------------------------------------------
+flat-timing: flat-netlists
+	@start=$$(date +%s); \
+	  $(FLAT_ENV) $(PNR) flow/flat_timing.tcl 2>&1 | tee $(FLAT_DIR)/logs/flat_timing.log | \
+	    grep -E '^(session|sessions|FAIL|corner|slow|fast|flat timing)'; \
+	  status=$${PIPESTATUS[0]}; \
+	  echo "run time: $$(( $$(date +%s) - start )) s" | tee -a $(FLAT_DIR)/logs/flat_timing.log; \
+	  grep -q '^flat timing: PASS' $(FLAT_DIR)/flat_timing.txt || status=1; \
+	  exit $$status
+
+# Both runs must fail, each for its own reason: a SPEF of another design
+# annotates nothing, and a SPEF path names a tile that the block lacks.
+flat-timing-bad: flat-netlists
+	@mkdir -p $(FLAT_DIR)/cases
+	@if $(FLAT_ENV) FLAT_DIR=$(FLAT_DIR)/cases/foreign_spef TOP_SPEF=$(FLAT_CASES)/flat_timing_bad/foreign.spef \
+	    $(PNR) flow/flat_timing.tcl > $(FLAT_DIR)/cases/foreign_spef.log 2>&1; then \
+	  echo "flat timing passed a foreign SPEF"; exit 1; \
+	fi; \
+	grep '^FAIL' $(FLAT_DIR)/cases/foreign_spef.log; \
+	grep -q 'annotated no driver' $(FLAT_DIR)/cases/foreign_spef.log && echo "flat timing refused a foreign SPEF"
+	@if $(FLAT_ENV) FLAT_DIR=$(FLAT_DIR)/cases/missing_tile \
+	    TILE_INSTANCES="u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7 u_tile_8" \
+	    $(PNR) flow/flat_timing.tcl > $(FLAT_DIR)/cases/missing_tile.log 2>&1; then \
+	  echo "flat timing passed a SPEF path to a missing tile"; exit 1; \
+	fi; \
+	grep -E '^(FAIL|\[ERROR)' $(FLAT_DIR)/cases/missing_tile.log; \
+	grep -q 'no instance u_tile_8' $(FLAT_DIR)/cases/missing_tile.log && echo "flat timing refused a SPEF path to a missing tile"
+
+# -----------------------------------------------------------------------------
+# Clock insertion and skew across the hierarchy, every corner
+# -----------------------------------------------------------------------------
+clock-hierarchy: flat-netlists
+	@start=$$(date +%s); \
+	  $(FLAT_ENV) $(PNR) flow/clock_hierarchy.tcl 2>&1 | tee $(FLAT_DIR)/logs/clock_hierarchy.log | \
+	    grep -E '^(session|sessions|FAIL|corner|slow|typical|fast|clock hierarchy)'; \
+	  status=$${PIPESTATUS[0]}; \
+	  echo "run time: $$(( $$(date +%s) - start )) s" | tee -a $(FLAT_DIR)/logs/clock_hierarchy.log; \
+	  exit $$status
+
+# A skew target of 10 ps, which no tree of this size meets, must fail the run
+# on skew
+clock-hierarchy-bad: flat-netlists
+	@mkdir -p $(FLAT_DIR)/cases
+	@if $(FLAT_ENV) FLAT_DIR=$(FLAT_DIR)/cases/skew_target SKEW_TARGET=10 \
+	    $(PNR) flow/clock_hierarchy.tcl > $(FLAT_DIR)/cases/skew_target.log 2>&1; then \
+	  echo "clock check passed a skew target of 10 ps"; exit 1; \
+	fi; \
+	grep -E '^(FAIL|clock hierarchy)' $(FLAT_DIR)/cases/skew_target.log; \
+	grep -q 'skew over 10 ps' $(FLAT_DIR)/cases/skew_target.log && echo "clock check refused a skew target of 10 ps"
