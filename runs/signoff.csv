@@ -1,0 +1,15 @@
+name,figure,value
+sched_tile,bench_equal_rank_wait_max,2489
+sched_tile,bench_tile_mpps_min,600.24
+sched_tile,cell_area_um2,6655.32
+sched_tile,core_area_um2,9484.23
+sched_tile,die_area_um2,9588.74
+sched_tile,excepted_endpoints,0
+sched_tile,exceptions,2
+sched_tile,hold_slack_ns,0.008045
+sched_tile,period_ns,0.833
+sched_tile,power_mw,8.86171
+sched_tile,setup_slack_ns,0.04301
+sched_tile,synth_cells,31726
+sched_tile,timed_endpoints,40480
+sched_tile,wire_length_um,189567
