@@ -213,6 +213,21 @@ signoff-top: signoff-tile layout-top
 own-checks: signoff-top
 	$(MAKE) $(OWN_CHECKS)
 
+# Pictures of the static drop of each supply net, from the last whole run
+IR_LEVELS ?= $(TILE) $(TOP)
+
+.PHONY: ir-maps
+ir-maps:
+	@for level in $(IR_LEVELS); do \
+	  dir=$(BUILD_DIR)/signoff/$$level/ir; \
+	  supply=$$(awk '/^Supply voltage/ {print $$4}' $$dir/VDD.log 2>/dev/null); \
+	  test -n "$$supply" || { echo "ir maps: no supply voltage in $$dir/VDD.log"; exit 1; }; \
+	  for net in VDD VSS; do \
+	    python3 scripts/ir_map.py --voltages $$dir/$$net.voltage.csv --supply $$supply \
+	      $$(test $$net = VSS && echo --ground) --out $(IMAGE_DIR)/ir_$${level}_$$net.png || exit 1; \
+	  done; \
+	done
+
 # Views for the chip top, each level in a folder of its own
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 
