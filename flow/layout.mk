@@ -102,7 +102,7 @@ $(eval $(call layout_stage,$(TILE_DIR),abstract_fast,$(TILE_DIR)/$(TILE)_fast.li
 $(eval $(call layout_stage,$(TILE_DIR),netlist,$(TILE_DIR)/$(FINAL_STAGE).v,flow/tile/netlist.tcl,\
   $(TILE_DIR)/$(FINAL_STAGE).odb $(LAYOUT_COMMON) flow/tile/netlist.tcl,STAGE=$(FINAL_STAGE)))
 $(eval $(call picture_stage,$(TILE_DIR),tile,\
-  $(TILE_DIR)/placed.def $(LAYOUT_COMMON) flow/tile/picture.tcl scripts/layout_picture.tcl))
+  $(TILE_DIR)/final.def $(LAYOUT_COMMON) flow/tile/picture.tcl scripts/layout_picture.tcl))
 
 $(TILE_DIR)/%.def: $(TILE_DIR)/%.odb ;
 $(TILE_DIR)/$(TILE).lef: $(TILE_DIR)/$(TILE)_slow.lib ;
@@ -146,7 +146,7 @@ $(eval $(call layout_stage,$(TOP_DIR),timing,$(TOP_DIR)/reports/placed_timing.rp
 $(eval $(call layout_stage,$(TOP_DIR),netlist,$(TOP_DIR)/$(FINAL_STAGE).v,flow/top/netlist.tcl,\
   $(TOP_DIR)/$(FINAL_STAGE).odb $(LAYOUT_COMMON) flow/top/netlist.tcl,STAGE=$(FINAL_STAGE)))
 $(eval $(call picture_stage,$(TOP_DIR),top,\
-  $(TOP_DIR)/placed.def $(TILE_DIR)/$(TILE).lef $(LAYOUT_COMMON) flow/top/picture.tcl scripts/layout_picture.tcl))
+  $(TOP_DIR)/final.def $(TILE_DIR)/$(TILE).lef $(LAYOUT_COMMON) flow/top/picture.tcl scripts/layout_picture.tcl))
 
 $(TOP_DIR)/%.def: $(TOP_DIR)/%.odb ;
 

@@ -1,5 +1,5 @@
 #==============================================================================
-# layout_picture.tcl   Small PNG of a placed level
+# layout_picture.tcl   Small PNG of a placed or routed level
 #==============================================================================
 # Expects picture(def), picture(image), picture(lefs) and picture(width) from
 # the level's picture stage.

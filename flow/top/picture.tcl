@@ -1,10 +1,10 @@
 #==============================================================================
-# picture.tcl   Picture of the placed block
+# picture.tcl   Picture of the routed block
 #==============================================================================
 source [file join [file dirname [info script]] .. common.tcl]
 
 set design egress_sched
-set picture(def)   [level_dir $design]/placed.def
+set picture(def)   [level_dir $design]/final.def
 set picture(image) [env_or IMAGE_DIR doc/images]/$design.png
 set picture(width) 800
 set picture(lefs)  [concat $tech_lef [cell_lefs] [level_dir sched_tile]/sched_tile.lef]
