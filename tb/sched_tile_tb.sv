@@ -56,6 +56,13 @@ module sched_tile_tb;
   localparam int REPORT_LIMIT = 10;
   localparam int LATENCY_MIN  = 7;
 
+  // Rank offsets in a group of four, and rows over an inverted base
+  localparam int OFFSET_ROWS [9][4] = '{
+    '{1, 1, 1, 0}, '{3, 3, 2, 3}, '{3, 2, 3, 1}, '{2, 1, 0, 2}, '{0, 0, 0, 0},
+    '{2, 0, 1, 0}, '{2, 0, 1, 1}, '{0, 0, 2, 0}, '{0, 0, 1, 2}
+  };
+  localparam bit INVERTED_ROWS [9] = '{0, 1, 1, 0, 0, 0, 1, 1, 0};
+
   typedef struct {
     logic [15:0] rank;
     logic [15:0] send;
@@ -349,6 +356,28 @@ module sched_tile_tb;
     idle(8);
   endtask
 
+  // Slot k takes descriptor k. The tile must be empty and no descriptor due.
+  task automatic fill_slots(logic [15:0] ranks[], logic [15:0] sends[]);
+    int tags[];
+    int placed;
+    int start;
+
+    tags   = new[entries];
+    placed = 0;
+    start  = cycle;
+    while (placed < entries && cycle - start < 2 * entries) begin
+      if (ready_rule()) begin
+        tags[placed] = present(ranks[placed], sends[placed], 1'b0);
+        placed++;
+      end
+      step();
+    end
+    idle(2);
+    check(placed == entries && model.occupancy == entries, "tile not filled");
+    for (int k = 0; k < placed; k++)
+      check(live.exists(tags[k]) && live[tags[k]].slot == k, $sformatf("descriptor %0d not in slot %0d", k, k));
+  endtask
+
   // Four stamps a quarter range apart make every held entry due
   task automatic sweep_time();
     repeat (4) begin
@@ -626,6 +655,10 @@ module sched_tile_tb;
     int          tag;
     int          held_max;
     logic [15:0] rank;
+    logic [15:0] send;
+    logic [15:0] bases[];
+    logic [15:0] ranks[];
+    logic [15:0] sends[];
 
     rank     = 16'($urandom);
     stop     = cycle + 2500;
@@ -642,6 +675,34 @@ module sched_tile_tb;
       if (cycle - live[t].present_cycle > held_max) held_max = cycle - live[t].present_cycle;
     end
     $display("FIGURE equal_rank_wait_max %0d", held_max > wait_max ? held_max : wait_max);
+    drain(3 * entries);
+
+    // Each group of four has a base rank of its own with the low two bits
+    // clear, and each row adds an offset to every leaf. Across the rows every
+    // leaf comes before and after every other leaf, on a tie and on a
+    // strict compare, and every leaf is runner-up at least once. A base bit
+    // decides a compare in the group only when a fault changes it on one
+    // leaf, so the marked rows invert the base to show it at both levels.
+    // Tags must leave every two cycles, so every selection takes the
+    // runner-up of the previous winner's group of eight.
+    ranks = new[entries];
+    sends = new[entries];
+    bases = new[(entries + 3) / 4];
+    foreach (bases[q]) bases[q] = 16'($urandom) & 16'hFFFC;
+    foreach (OFFSET_ROWS[row]) begin
+      send = now_ts + 16'h1000;
+      foreach (ranks[k]) begin
+        ranks[k] = (INVERTED_ROWS[row] ? ~bases[k / 4] & 16'hFFFC : bases[k / 4]) | 16'(OFFSET_ROWS[row][k % 4]);
+        sends[k] = send;
+      end
+      fill_slots(ranks, sends);
+      tag_cycles.delete();
+      now_ts = send;
+      drain(3 * entries);
+      for (int i = 1; i < tag_cycles.size(); i++)
+        check(tag_cycles[i] == tag_cycles[i - 1] + 2, "tags not one every two cycles");
+    end
+    expect_drained();
   endtask
 
   // ==========================================================================
@@ -699,7 +760,10 @@ module sched_tile_tb;
     int          tag;
     int          held_tag;
     int          blocker_tag;
+    int          seen;
     logic [15:0] stamp;
+    logic [15:0] ranks[];
+    logic [15:0] sends[];
 
     // Send time equal to the stamp, and one tick ahead, at both phases
     credits(2, 1);
@@ -757,6 +821,31 @@ module sched_tile_tb;
 
     sweep_time();
     drain(400);
+    expect_drained();
+
+    // Every slot exactly 2^15 ticks behind, then up to 63 ticks more, with
+    // credits waiting. The stamp is frozen, so only each entry's own test
+    // could make it due. The stamp then steps back to leave every slot up to
+    // 64 ticks under 2^15 behind, and all must leave.
+    ts_step = 16'd0;
+    ranks   = new[entries];
+    sends   = new[entries];
+    for (int round = 0; round < 2; round++) begin
+      credits(4, 1);
+      stamp = now_ts;
+      seen  = tags_seen;
+      foreach (ranks[k]) begin
+        ranks[k] = 16'($urandom);
+        sends[k] = stamp - 16'h8000 - 16'(round * (k % 64));
+      end
+      fill_slots(ranks, sends);
+      idle(10);
+      check(model.credits > 0, "no credit waiting");
+      check(tags_seen == seen, "entry 2^15 ticks behind taken as due");
+      now_ts = stamp - 16'd1 - 16'(round * 63);
+      drain(3 * entries);
+    end
+    ts_step = 16'd1;
     expect_drained();
   endtask
 
