@@ -172,7 +172,7 @@ early-top: $(EARLY_TOP_INPUT) abstract-tile
 	signoff run signoff/$(TOP).toml --early $< -j $(THREADS)
 
 # Checks of the sources alone, each in an output folder of its own
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 bench: bench-tile bench-top
 bench-tile:
 	signoff run signoff/$(TILE).toml --only $(BENCH_CHECKS) -j $(THREADS) --out $(BUILD_DIR)/signoff-bench/$(TILE)

@@ -101,30 +101,34 @@ The findings and their coverage are listed below.
        runner-up of groups of four and eight, S3 is the exclusion and two
        levels, S4 the rest.
      - Trial placement of the tile at the slow corner, paths from the winner
-       register to S3 and back reported in the run record.
+       register to S3 and back reported in run 003. The routed tile meets
+       setup at the slow corner in its whole sign-off run (run 006), and the
+       flat timing of the block has its worst setup path inside the tree.
    * - R10
      - Scan flops swapped in after the outline is fixed raise the starting
        utilization from 64% to 72%.
      - serious
      - Areas, the tile outline and utilization are counted with the scan
        flops in.
-     - Tile cell area before and after the swap in the run record; the CI
-       floorplan check on the placed tile.
+     - Tile cell area before and after the swap in run 002; the CI
+       floorplan check on the placed tile. The routed tile ends at 70.6%
+       with taps, clock tree and hold buffers (run 005).
    * - R11
      - The size estimate at 128 entries is 15% short of the plan, so the
        floorplan was drawn for the wrong ENTRIES.
      - minor
      - ENTRIES is set from the first synthesis, and the floorplan and outline
        follow from it.
-     - Cell counts at 128 entries and at the chosen value in the run record.
+     - Cell counts at 128 entries and at the chosen value in run 001, and
+       the placed cells of the routed levels in run 005.
    * - R12
      - Netlist runs of the block bench would hold eight tile netlists, about
        three times what one level can hold on the sign-off machine.
      - minor
      - The tile has its own bench, and its workload run gives the tile's
        power.
-     - A whole sign-off run of the tile at full size, with its peak memory
-       in the run record (not yet run).
+     - The whole sign-off run of the tile at full size, with the machine's
+       peak memory in use during it, in run 006.
    * - R13
      - ``deq_credit`` is a bare pulse. Credits sent just after a core reset
        are dropped, and credits held across a core reset leave egress and
@@ -165,4 +169,5 @@ The findings and their coverage are listed below.
      - serious
      - The tile's supply pins are short M6 shapes where the M7 straps cross,
        and the tile column pitch is a multiple of the M7 strap pitch.
-     - The tile's own static IR analysis, fed at those pins (not yet run).
+     - The tile's own static IR analysis in its whole sign-off run, fed at
+       those pins (run 006).
