@@ -168,7 +168,7 @@ EARLY_TOP_INPUT  ?= $(TOP_DIR)/synth.v
 early: early-tile early-top
 early-tile: $(EARLY_TILE_INPUT)
 	signoff run signoff/$(TILE).toml --early $< -j $(THREADS)
-early-top: $(EARLY_TOP_INPUT) abstract-tile
+early-top: $(EARLY_TOP_INPUT) abstract-tile abstract-final-tile gds-tile
 	signoff run signoff/$(TOP).toml --early $< -j $(THREADS)
 
 # Checks of the sources alone, each in an output folder of its own

@@ -61,3 +61,11 @@ in its own phase, so these mutants cost power and change no output. The
 inverted entry gate writes the same data, which the input register holds all
 cycle, at the falling edge of the write cycle, and nothing reads a slot's data
 while it is free.
+
+3 Later
+=======
+
+The tile survivors 3, 8 and 20 are caught since commit 61cfd38: a
+fill of every slot at the due boundary and a sweep of rank offsets in every
+group of four. The tile then catches 30 of 30 drawn mutants and 16 of 20 in
+control logic, the four enable survivors above remaining (run 006).

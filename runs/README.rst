@@ -64,3 +64,43 @@ placement on.
      - not run
      - not run
      - see record
+   * - `003 <003-placement-closure.rst>`__
+     - tile
+     - 9619a17
+     - detailed placement
+     - +27.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,062 (start)
+   * - `003 <003-placement-closure.rst>`__
+     - top
+     - 9619a17
+     - detailed placement
+     - +12.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - see record
+   * - `005 <005-first-routing.rst>`__
+     - tile
+     - fb890e7
+     - GDS and views
+     - +25.4
+     - 0
+     - +8.8 (fast)
+     - none
+     - 0
+     - 6,655.3
+   * - `005 <005-first-routing.rst>`__
+     - top
+     - fb890e7
+     - GDS and views
+     - +31.8
+     - 0
+     - +11.0 (fast)
+     - none
+     - 0
+     - 2,804.0
