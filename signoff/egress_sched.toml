@@ -33,6 +33,17 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
 
+# Reserved fields of the ring words (interface, section 3)
+[[allow]]
+what   = "unread_input"
+names  = ["ring_in_data[16]", "ring_in_data[17]", "ring_in_data[18]", "ring_in_data[19]", "ring_in_data[20]", "ring_in_data[21]", "ring_in_data[22]", "ring_in_data[23]"]
+reason = "bits 23:16 of a request word are reserved and ignored"
+
+[[allow]]
+what   = "constant_output"
+names  = ["ring_out_data[16]", "ring_out_data[17]", "ring_out_data[18]", "ring_out_data[19]", "ring_out_data[20]", "ring_out_data[21]"]
+reason = "bits 21:16 of a reply word are zero by definition"
+
 # Asynchronous inputs
 [[crossing]]
 scheme = "reset"
