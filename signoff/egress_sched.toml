@@ -50,4 +50,22 @@ scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 reason = "asynchronous resets from outside the block, each through its own two-flop synchronizer"
 
+# Ring handshake between ring_clk and clk (specification, section 6.5)
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_master.request", "u_ring_master.acknowledge", "u_ring_master.core_ready"]
+reason = "request, acknowledge and core-ready levels, each into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_master.held_write", "u_ring_master.held_hops", "u_ring_master.held_address", "u_ring_master.held_data"]
+to     = ["u_ring_master.launch_write", "u_ring_master.launch_hops", "u_ring_master.launch_address", "u_ring_master.launch_data"]
+reason = "request word held still from the request until the acknowledge, loaded on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_master.acknowledge_data"]
+to     = ["u_ring_master.reply_data"]
+reason = "reply data held still from the acknowledge until the request falls, loaded on the synchronized acknowledge"
+
 # Power: the workload and the bump feed points stand in egress_sched.power.toml
