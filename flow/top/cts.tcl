@@ -33,6 +33,15 @@ foreach group [$block getGroups] {
 #------------------------------------------------------------------------------
 buffer_bare_inputs
 
+# Setup repair removes a buffer that no path needs, which left the reset
+# inputs bare in front of their synchronizers. The port buffers are kept.
+foreach bterm [$block getBTerms] {
+  set port_buffer [$block findInst [string trim [regsub -all {\W+} [$bterm getName] _] _]_buffer]
+  if {$port_buffer ne "NULL"} {
+    $port_buffer setDoNotTouch 1
+  }
+}
+
 #------------------------------------------------------------------------------
 # Trunk points from the floorplan
 #------------------------------------------------------------------------------
