@@ -35,12 +35,23 @@ buffer_bare_inputs
 
 # Setup repair removes a buffer that no path needs, which left the reset
 # inputs bare in front of their synchronizers. The port buffers are kept.
+# The tool appends a number to each buffer's name, so they are found on the
+# port nets by their name's start.
+set kept_buffers 0
 foreach bterm [$block getBTerms] {
-  set port_buffer [$block findInst [string trim [regsub -all {\W+} [$bterm getName] _] _]_buffer]
-  if {$port_buffer ne "NULL"} {
-    $port_buffer setDoNotTouch 1
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set base [string trim [regsub -all {\W+} [$bterm getName] _] _]
+  foreach iterm [$net getITerms] {
+    if {[string match ${base}_buffer* [[$iterm getInst] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+      incr kept_buffers
+    }
   }
 }
+puts "port buffers kept: $kept_buffers"
 
 #------------------------------------------------------------------------------
 # Trunk points from the floorplan
