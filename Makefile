@@ -234,10 +234,12 @@ HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 handoff: layout
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)/$(TILE) $(HANDOFF_DIR)/$(TOP)
-	cp $(TILE_DIR)/final.gds $(TILE_DIR)/$(TILE).lef $(TILE_DIR)/final.v $(TILE_DIR)/final.spef $(HANDOFF_DIR)/$(TILE)/
+	for kind in gds v spef; do cp $(TILE_DIR)/final.$$kind $(HANDOFF_DIR)/$(TILE)/$(TILE).$$kind; done
+	cp $(TILE_DIR)/$(TILE).lef $(HANDOFF_DIR)/$(TILE)/
 	for corner in slow typical fast; do cp $(TILE_DIR)/$(TILE)_final_$$corner.lib $(HANDOFF_DIR)/$(TILE)/$(TILE)_$$corner.lib; done
 	cp constraints/$(TILE).func.sdc constraints/$(TILE).shift.sdc $(HANDOFF_DIR)/$(TILE)/
-	cp $(TOP_DIR)/final.gds $(TOP_DIR)/$(TOP).lef $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(HANDOFF_DIR)/$(TOP)/
+	for kind in gds v spef; do cp $(TOP_DIR)/final.$$kind $(HANDOFF_DIR)/$(TOP)/$(TOP).$$kind; done
+	cp $(TOP_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)/
 	for corner in slow typical fast; do cp $(TOP_DIR)/$(TOP)_$$corner.lib $(HANDOFF_DIR)/$(TOP)/; done
 	cp constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(HANDOFF_DIR)/$(TOP)/
 	@ls -l $(HANDOFF_DIR)/*
