@@ -6,7 +6,8 @@ Runs
 ===========
 
 Each run that decided something is listed below, with its record. Slack is
-in ps at the slow corner, with ideal clocks before the clock tree. Overflow
+in ps at the slow corner, with ideal clocks before the clock tree, and the
+sign-off command's own figure for its whole runs. Overflow
 and DRC counts are given once a run reaches global and detailed routing. Area
 is the cell area of the level's own standard cells, scan flops included from
 placement on.
@@ -104,3 +105,33 @@ placement on.
      - none
      - 0
      - 2,804.0
+   * - `006 <006-tile-signoff.rst>`__
+     - tile
+     - fb890e7
+     - whole sign-off, PASS
+     - +43.0
+     - 0
+     - +8.0 (fast)
+     - none
+     - 0
+     - 6,655.3
+   * - `007 <007-block-signoff.rst>`__
+     - top
+     - 652c7ac
+     - whole sign-off, FAIL (structure, crossings, electrical)
+     - +55.3
+     - 0
+     - +10.6 (fast)
+     - none
+     - 0
+     - 2,804.0
+   * - `007 <007-block-signoff.rst>`__
+     - top
+     - afece06
+     - whole sign-off, PASS
+     - +54.2
+     - 0
+     - +11.1 (fast)
+     - none
+     - 0
+     - 2,783.2
