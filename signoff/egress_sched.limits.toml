@@ -80,3 +80,8 @@ min = 600.0
 [[goal]]
 figure = "bench_deq_latency_max"
 max = 11.0
+
+# Outline handed to the chip top at RTL freeze: 450 x 250 um
+[[goal]]
+figure = "die_area_um2"
+max = 112500.0

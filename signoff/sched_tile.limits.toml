@@ -21,3 +21,12 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline handed to the chip top at RTL freeze: 96.768 x 99.090 um
+[[goal]]
+figure = "die_area_um2"
+max = 9589.0
+
+[[goal]]
+figure = "bench_tile_mpps_min"
+min = 600.0
