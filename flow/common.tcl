@@ -102,6 +102,9 @@ set chain_max_flops   1200
 # timing of the whole block reads hold inside a tile a few ps worse.
 set hold_margin       6
 
+# With PRE_ROUTE_HOLD at 0 the tile leaves hold to the post-route repair
+set pre_route_hold    [env_or PRE_ROUTE_HOLD 1]
+
 #------------------------------------------------------------------------------
 # Shared procedures
 #------------------------------------------------------------------------------
@@ -490,11 +493,25 @@ proc route_in_detail {design drc_report} {
 
 # The timer takes the extracted wires by way of a SPEF file. The SDC is read
 # again on them, since the port delays follow the mean clock arrival.
-proc extract_wires {dir sdc} {
+proc extract_wires {dir sdc stage} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $dir/detail_route.spef
-  read_spef $dir/detail_route.spef
+  write_spef $dir/$stage.spef
+  read_spef $dir/$stage.spef
   read_clocked_sdc $sdc
+}
+
+# Slew, capacitance and fanout violators, counted from the timer's report
+proc count_limit_violators {report_file} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_file
+  set file [open $report_file r]
+  set count 0
+  foreach line [split [read $file] \n] {
+    if {[regexp {\(VIOLATED\)} $line]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
 }
 
 # Master and place of every cell, to find what a repair has changed

@@ -23,6 +23,9 @@ LAYOUT_CI := layout floorplan-check
 # The routed stage, whose netlist the equivalence check reads
 FINAL_STAGE ?= final
 
+# 0 leaves the tile's hold repair to the post-route stage alone
+PRE_ROUTE_HOLD ?= 1
+
 # Kit files for the GDS
 KIT_DIR       ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -46,7 +49,7 @@ $(3): $(1)/stamps/$(2).sum
 	@start=$$$$(date +%s); \
 	  $(LAYOUT_ENV) $(6) $$(PNR) $(4) > $(1)/logs/$(2).log 2>&1 || { tail -30 $(1)/logs/$(2).log; exit 1; }; \
 	  echo "run time: $$$$(( $$$$(date +%s) - start )) s" | tee -a $(1)/logs/$(2).log
-	@grep -h -E '^(worst slack|scan|supply pins|port registers|column|cells over|nets across|clock |slack |overflow|antenna violations|router violations|cells:|port buffer|nets routed again|tile clock)' $(1)/logs/$(2).log || true
+	@grep -h -E '^(worst slack|scan|supply pins|port registers|column|cells over|nets across|clock |slack |overflow|antenna violations|router violations|cells:|port buffer|nets routed again|tile clock|eco:|limit violators)' $(1)/logs/$(2).log || true
 endef
 
 # $(call gds_stage,LEVEL_DIR,LEFS,CELL_GDS)
@@ -109,13 +112,15 @@ $(TILE_DIR)/$(TILE).lef: $(TILE_DIR)/$(TILE)_slow.lib ;
 
 # Clock tree and routing
 $(eval $(call layout_stage,$(TILE_DIR),cts,$(TILE_DIR)/cts.odb,flow/tile/cts.tcl,\
-  $(TILE_DIR)/placed.odb $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/cts.tcl,SDC=$(TILE_SDC)))
+  $(TILE_DIR)/placed.odb $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/cts.tcl,SDC=$(TILE_SDC) PRE_ROUTE_HOLD=$(PRE_ROUTE_HOLD)))
 $(eval $(call layout_stage,$(TILE_DIR),global_route,$(TILE_DIR)/global_route.odb,flow/tile/global_route.tcl,\
-  $(TILE_DIR)/cts.odb $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/global_route.tcl,SDC=$(TILE_SDC)))
+  $(TILE_DIR)/cts.odb $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/global_route.tcl,SDC=$(TILE_SDC) PRE_ROUTE_HOLD=$(PRE_ROUTE_HOLD)))
 $(eval $(call layout_stage,$(TILE_DIR),detail_route,$(TILE_DIR)/detail_route.odb,flow/tile/detail_route.tcl,\
   $(TILE_DIR)/global_route.odb $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/detail_route.tcl,SDC=$(TILE_SDC)))
+$(eval $(call layout_stage,$(TILE_DIR),eco,$(TILE_DIR)/eco.odb,flow/tile/eco.tcl,\
+  $(TILE_DIR)/detail_route.odb $(TILE_DIR)/detail_route.spef $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/eco.tcl,SDC=$(TILE_SDC)))
 $(eval $(call layout_stage,$(TILE_DIR),final,$(TILE_DIR)/final.odb,flow/tile/final.tcl,\
-  $(TILE_DIR)/detail_route.odb $(LAYOUT_COMMON) flow/tile/final.tcl,))
+  $(TILE_DIR)/eco.odb $(LAYOUT_COMMON) flow/tile/final.tcl,))
 $(eval $(call gds_stage,$(TILE_DIR),$(KIT_LEFS),$(KIT_GDS)))
 
 # Timing views of the routed tile, with its clock tree on extracted wires
@@ -123,6 +128,7 @@ $(foreach corner,slow typical fast,$(eval $(call layout_stage,$(TILE_DIR),abstra
   flow/tile/abstract.tcl,$(TILE_DIR)/final.odb $(TILE_DIR)/final.spef $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/abstract.tcl,\
   SDC=$(TILE_SDC) CORNER=$(corner) STAGE=final)))
 $(TILE_DIR)/final.spef: $(TILE_DIR)/final.odb ;
+$(TILE_DIR)/detail_route.spef: $(TILE_DIR)/detail_route.odb ;
 
 # -----------------------------------------------------------------------------
 # Block
@@ -159,8 +165,10 @@ $(eval $(call layout_stage,$(TOP_DIR),global_route,$(TOP_DIR)/global_route.odb,f
   $(TOP_DIR)/cts.odb $(TOP_SDC) $(TOP_ROUTE_VIEWS) $(LAYOUT_COMMON) flow/top/global_route.tcl,SDC=$(TOP_SDC)))
 $(eval $(call layout_stage,$(TOP_DIR),detail_route,$(TOP_DIR)/detail_route.odb,flow/top/detail_route.tcl,\
   $(TOP_DIR)/global_route.odb $(TOP_SDC) $(TOP_ROUTE_VIEWS) $(LAYOUT_COMMON) flow/top/detail_route.tcl,SDC=$(TOP_SDC)))
+$(eval $(call layout_stage,$(TOP_DIR),eco,$(TOP_DIR)/eco.odb,flow/top/eco.tcl,\
+  $(TOP_DIR)/detail_route.odb $(TOP_DIR)/detail_route.spef $(TOP_SDC) $(TOP_ROUTE_VIEWS) $(LAYOUT_COMMON) flow/top/eco.tcl,SDC=$(TOP_SDC)))
 $(eval $(call layout_stage,$(TOP_DIR),final,$(TOP_DIR)/final.odb,flow/top/final.tcl,\
-  $(TOP_DIR)/detail_route.odb $(TILE_DIR)/$(TILE).lef $(LAYOUT_COMMON) flow/top/final.tcl,))
+  $(TOP_DIR)/eco.odb $(TILE_DIR)/$(TILE).lef $(LAYOUT_COMMON) flow/top/final.tcl,))
 $(eval $(call gds_stage,$(TOP_DIR),$(KIT_LEFS) $(TILE_DIR)/$(TILE).lef,$(KIT_GDS) $(TILE_DIR)/final.gds))
 
 # Views of the routed block for the chip top
@@ -168,13 +176,14 @@ $(foreach corner,slow typical fast,$(eval $(call layout_stage,$(TOP_DIR),abstrac
   flow/top/abstract.tcl,$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_SDC) $(TOP_ROUTE_VIEWS) $(TILE_DIR)/$(TILE)_final_typical.lib \
   $(LAYOUT_COMMON) flow/top/abstract.tcl,SDC=$(TOP_SDC) CORNER=$(corner))))
 $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb ;
+$(TOP_DIR)/detail_route.spef: $(TOP_DIR)/detail_route.odb ;
 $(TOP_DIR)/$(TOP).lef: $(TOP_DIR)/$(TOP)_slow.lib ;
 
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
 LAYOUT_STAGES := floorplan power scan_swap global_place scan_stitch placed
-ROUTE_STAGES  := cts global_route detail_route final
+ROUTE_STAGES  := cts global_route detail_route eco final
 
 .PHONY: layout layout-tile layout-top pictures abstract-tile timing-tile timing-top netlist-tile netlist-top \
         $(addsuffix -tile,$(LAYOUT_STAGES)) $(addsuffix -top,$(LAYOUT_STAGES)) \

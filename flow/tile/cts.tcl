@@ -27,7 +27,9 @@ read_clocked_sdc $sdc
 # Setup and hold repair
 #------------------------------------------------------------------------------
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+if {$pre_route_hold} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 
 #------------------------------------------------------------------------------
 # Legalization

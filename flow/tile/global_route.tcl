@@ -36,7 +36,9 @@ read_clocked_sdc $sdc
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+if {$pre_route_hold} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 puts "overflow: [expr {[file exists $congestion_report] ? "gcells over capacity, see $congestion_report" : "none"}]"

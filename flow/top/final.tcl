@@ -5,7 +5,17 @@ source [file join [file dirname [info script]] .. common.tcl]
 
 set design egress_sched
 set dir    [level_dir $design]
-load_stage $design detail_route slow ""
+load_stage $design eco slow ""
+
+#------------------------------------------------------------------------------
+# Fill
+#------------------------------------------------------------------------------
+# Decap cells are left out, because cells put in after routing can break
+# spacing to the wires beside them. Filler cells carry only the rails, and a
+# gap takes the flavour of the cells beside it.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
 
 save_stage $design final
 
