@@ -204,14 +204,27 @@ ci-gate: $(LAYOUT_CI)
 # report. The project's own scripts follow the command.
 OWN_CHECKS ?= floorplan-check slvt route-gate scan-shift xcheck flat-timing clock-hierarchy ir-maps
 
+# SIGNOFF_FLAGS=--release applies the release bars, under which nothing may
+# stand open
+SIGNOFF_FLAGS ?=
+
+# Start and end of each part, for the run record
+clock_line = @echo "$(1) $(2): $$(date -u '+%F %T') UTC"
+
 .PHONY: signoff signoff-tile signoff-top own-checks handoff
 signoff: signoff-top own-checks
 signoff-tile: layout-tile
-	signoff run signoff/$(TILE).toml -j $(THREADS)
+	$(call clock_line,signoff $(TILE),start)
+	signoff run signoff/$(TILE).toml $(SIGNOFF_FLAGS) -j $(THREADS)
+	$(call clock_line,signoff $(TILE),end)
 signoff-top: signoff-tile layout-top
-	signoff run signoff/$(TOP).toml -j $(THREADS)
+	$(call clock_line,signoff $(TOP),start)
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) -j $(THREADS)
+	$(call clock_line,signoff $(TOP),end)
 own-checks: signoff-top
+	$(call clock_line,own checks,start)
 	$(MAKE) $(OWN_CHECKS)
+	$(call clock_line,own checks,end)
 
 # Pictures of the static drop of each supply net, from the last whole run
 IR_LEVELS ?= $(TILE) $(TOP)
