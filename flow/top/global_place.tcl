@@ -301,6 +301,7 @@ global_placement \
 # and only that part is kept from repair.
 set repeater_cell BUFx12f_ASAP7_75t_L
 set pin_step [expr {$tile_halo + 2 * $row_height}]
+set port_repeaters 0
 
 foreach name $crossing_nets {
   set net   [$block findNet $name]
@@ -327,8 +328,22 @@ foreach name $crossing_nets {
   set repeater [insert_buffer -buffer_cell $repeater_cell -net $name -location [list $x $y] \
     -buffer_name ${base}_repeater -net_name ${base}_across]
   set_net_routing -reset [get_nets $name]
-  set_dont_touch [get_nets -of_objects [get_pins -of_objects $repeater -filter "direction == output"]]
+  set far_net [get_nets -of_objects [get_pins -of_objects $repeater -filter "direction == output"]]
+
+  # An output's M7 wire ends in a second repeater beside its pin. The block's
+  # timing view counts no wire between the last cell and a port, and this
+  # wire alone takes 55 to 80 ps.
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set port_box [$bterm getBBox]
+    set port_x   [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+    set port_y   [expr {[microns [$core yMin]] + $row_height}]
+    set port_repeater [insert_buffer -buffer_cell $repeater_cell -net $name \
+      -location [list $port_x $port_y] -buffer_name ${base}_port_repeater -net_name ${base}_long]
+    set far_net [get_nets -of_objects [get_pins -of_objects $port_repeater -filter "direction == input"]]
+    incr port_repeaters
+  }
+  set_dont_touch $far_net
 }
-puts "nets across the array: [llength $crossing_nets] on M7 behind repeaters"
+puts "nets across the array: [llength $crossing_nets] on M7 behind repeaters, $port_repeaters ending in a repeater beside their pin"
 
 save_stage $design global_place
