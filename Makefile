@@ -31,6 +31,7 @@ include tools/tools.mk
 -include flow/layout.mk
 -include flow/gate.mk
 -include flow/signoff_scripts.mk
+-include flow/handoff.mk
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -250,11 +251,10 @@ handoff: layout
 	for kind in gds v spef; do cp $(TILE_DIR)/final.$$kind $(HANDOFF_DIR)/$(TILE)/$(TILE).$$kind; done
 	cp $(TILE_DIR)/$(TILE).lef $(HANDOFF_DIR)/$(TILE)/
 	for corner in slow typical fast; do cp $(TILE_DIR)/$(TILE)_final_$$corner.lib $(HANDOFF_DIR)/$(TILE)/$(TILE)_$$corner.lib; done
-	cp constraints/$(TILE).func.sdc constraints/$(TILE).shift.sdc $(HANDOFF_DIR)/$(TILE)/
 	for kind in gds v spef; do cp $(TOP_DIR)/final.$$kind $(HANDOFF_DIR)/$(TOP)/$(TOP).$$kind; done
 	cp $(TOP_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)/
 	for corner in slow typical fast; do cp $(TOP_DIR)/$(TOP)_$$corner.lib $(HANDOFF_DIR)/$(TOP)/; done
-	cp constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(HANDOFF_DIR)/$(TOP)/
+	$(MAKE) handoff-sdc
 	@ls -l $(HANDOFF_DIR)/*
 
 # -----------------------------------------------------------------------------
