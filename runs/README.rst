@@ -135,3 +135,43 @@ placement on.
      - none
      - 0
      - 2,783.2
+   * - `008 <008-post-route-repair.rst>`__
+     - tile, no hold repair before routing
+     - 9eaa102
+     - post-route repair
+     - +24.3
+     - 0
+     - -21.2 to +5.9 (fast)
+     - none
+     - 0
+     - see record
+   * - `009 <009-design-signoff.rst>`__
+     - tile
+     - d202f4c
+     - whole sign-off, release bars, PASS
+     - +43.0
+     - 0
+     - +8.0 (fast)
+     - none
+     - 0
+     - 6,655.3
+   * - `009 <009-design-signoff.rst>`__
+     - tile
+     - b38dc6b
+     - whole sign-off, release bars, PASS
+     - +43.0
+     - 0
+     - +8.0 (fast)
+     - none
+     - 0
+     - 6,655.3
+   * - `009 <009-design-signoff.rst>`__
+     - top
+     - b38dc6b
+     - whole sign-off, release bars, PASS
+     - +52.0
+     - 0
+     - +10.4 (fast)
+     - none
+     - 0
+     - 2,773.9
