@@ -9,7 +9,8 @@ Egress Scheduler Integration Notes
 the hardened tile ``sched_tile`` in a 4 x 2 array and the shared logic around
 them, and it is delivered as one hard block in ASAP7 for a core clock of
 1.2 GHz. The outline, pin sides and tile arrangement below are fixed from the
-RTL freeze on.
+RTL freeze on. Figures in these notes come from the design's sign-off run,
+run 009 (commit b38dc6b, release 1.0), unless another run is named.
 
 2 Outlines
 ==========
@@ -17,12 +18,12 @@ RTL freeze on.
 Both outlines are given in the table below. The block's sides are multiples of
 50 um and its lower left corner lies on the bump lattice.
 
-=============  =================  ==================  ======================
-Level          Width              Height              Routing layers
-=============  =================  ==================  ======================
-egress_sched   450.000 um         250.000 um          M1 to M7, M8 and M9 for power
-sched_tile     96.768 um          99.090 um           M1 to M6
-=============  =================  ==================  ======================
+============  ==========  ==========  =============================
+Level         Width       Height      Routing layers
+============  ==========  ==========  =============================
+egress_sched  450.000 um  250.000 um  M1 to M7, M8 and M9 for power
+sched_tile    96.768 um   99.090 um   M1 to M6
+============  ==========  ==========  =============================
 
 3 Tile Arrangement
 ==================
@@ -32,18 +33,18 @@ lower left corner. The south row is unmirrored and the north row is mirrored
 about the x axis, so that the pins of every tile face the nearer long edge.
 The channels between tile columns and between the rows are 6.912 um wide.
 
-========  ===========  ===========  ===========  ===========
-Row       Column 0     Column 1     Column 2     Column 3
-========  ===========  ===========  ===========  ===========
-North     ``u_tile_4`` ``u_tile_5`` ``u_tile_6`` ``u_tile_7``
-          MX at        MX at        MX at        MX at
-          (24.192,     (127.872,    (231.552,    (335.232,
-          128.412)     128.412)     128.412)     128.412)
-South     ``u_tile_0`` ``u_tile_1`` ``u_tile_2`` ``u_tile_3``
-          R0 at        R0 at        R0 at        R0 at
-          (24.192,     (127.872,    (231.552,    (335.232,
-          22.410)      22.410)      22.410)      22.410)
-========  ===========  ===========  ===========  ===========
+=====  ============  ============  ============  ============
+Row    Column 0      Column 1      Column 2      Column 3
+=====  ============  ============  ============  ============
+North  ``u_tile_4``  ``u_tile_5``  ``u_tile_6``  ``u_tile_7``
+       MX at         MX at         MX at         MX at
+       (24.192,      (127.872,     (231.552,     (335.232,
+       128.412)      128.412)      128.412)      128.412)
+South  ``u_tile_0``  ``u_tile_1``  ``u_tile_2``  ``u_tile_3``
+       R0 at         R0 at         R0 at         R0 at
+       (24.192,      (127.872,     (231.552,     (335.232,
+       22.410)       22.410)       22.410)       22.410)
+=====  ============  ============  ============  ============
 
 Tile ``u_tile_N`` serves enqueue link N and dequeue link N. Every signal and
 the clock pin of the tile lie on its south edge, on M4 and M5.
@@ -57,38 +58,132 @@ in the table below. Bus bits run from bit 0 upwards. Link N is the group
 and ``deq_valid[N]``, ``deq_tag[12N+11:12N]``, ``deq_credit[N]``,
 ``deq_credit_ready[N]`` on the east edge.
 
-=========================  ====================================================  =======
-Edge and stretch           Pins, in order from south to north or west to east     Layer
-=========================  ====================================================  =======
-West, lower half           ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``,      M4
-                           ``ts_now``, ``ring_in_valid``, ``ring_in_data``,
-                           enqueue links 0 to 3
-West, upper half           Enqueue links 4 to 7, ``ring_out_valid``,              M4
-                           ``ring_out_data``
-East, lower half           Dequeue links 0 to 3                                   M4
-East, upper half           Dequeue links 4 to 7                                   M4
-South, under west column   ``scan_en``, then ``scan_in`` and ``scan_out`` of      M5
-                           the block's own chains, in pairs
-South, under each column   ``scan_in`` and ``scan_out`` of the chains of the      M5
-                           column's south tile, then of its north tile, in pairs
-=========================  ====================================================  =======
+========================  =====================================================  =====
+Edge and stretch          Pins, in order from south to north or west to east     Layer
+========================  =====================================================  =====
+West, lower half          ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``,      M4
+                          ``ts_now``, ``ring_in_valid``, ``ring_in_data``,
+                          enqueue links 0 to 3
+West, upper half          Enqueue links 4 to 7, ``ring_out_valid``,              M4
+                          ``ring_out_data``
+East, lower half          Dequeue links 0 to 3                                   M4
+East, upper half          Dequeue links 4 to 7                                   M4
+South, under west column  ``scan_en``, then ``scan_in`` and ``scan_out`` of      M5
+                          the block's own chains, in pairs
+South, under each column  ``scan_in`` and ``scan_out`` of the chains of the      M5
+                          column's south tile, then of its north tile, in pairs
+========================  =====================================================  =====
 
-Pins keep 2 um from the block's corners. The port budgets are those of section
-9.1 of the specification, counted from the mean clock arrival at the block's
-registers.
+Pins keep 2 um from the block's corners.
 
-5 Clock and Time Stamp Entry
-============================
+5 Clocks
+========
+
+5.1 Entry
+---------
 
 ``clk`` and ``ts_now`` enter at the southwest corner, at the south end of the
 west edge, where the pipe's clock root and time base lie beside the queue
 manager. The block's clock trunk starts there and reaches the eight tile clock
-pins with equal delay. The insertion delay from ``clk`` to the registers is at
-most 650 ps at the slow corner and is to be balanced with the queue manager's
-and egress' trees. ``ring_clk`` enters beside ``clk`` and has a small tree of its
-own in the west column.
+pins with equal delay. ``ring_clk`` enters beside ``clk`` and has a small tree
+of its own in the west column.
 
-6 Bumps and Power
+5.2 Insertion delay
+-------------------
+
+The chip top balances its tree to the insertion delay below, from ``clk`` to
+every register clock pin of the block, the tiles' included, in ps. Each
+arrival is the midpoint of its early and late value under the 5% OCV
+derates. The figures come from the project's clock script on both routed
+netlists with every tile's SPEF (``make clock-hierarchy``).
+
+======  =====  =====  ========  ====
+Corner  Least  Mean   Greatest  Skew
+======  =====  =====  ========  ====
+SS      477.8  491.9  509.6     31.8
+TT      361.4  373.2  389.7     28.3
+FF      295.7  306.3  322.3     26.6
+======  =====  =====  ========  ====
+
+The specification allows at most 650 ps of insertion and 120 ps of skew at
+SS. The block's Liberty views carry the insertion delay of their corner in
+their arcs, so a chip top that times the block by its views balances to the
+same figures.
+
+6 Port Budgets
+==============
+
+The port budgets are those of section 9.1 of the specification and are given
+again below. Each counts from the mean clock arrival at the block's
+registers, which for ``clk`` is the mean of section 5.2. The worst slack of
+each group inside the block is given at SS in functional mode.
+
+=============================  ========================  =====================
+Ports                          Budget at the port        Clock
+=============================  ========================  =====================
+``enq_*`` inputs and outputs   375 ps                    ``clk``
+``deq_*`` inputs and outputs   420 ps                    ``clk``
+``ts_now``                     330 ps                    ``clk``
+``ring_in_*``, ``ring_out_*``  2.5 ns                    ``ring_clk``
+``scan_*``, functional mode    40% of the period         the chain's clock
+``scan_*``, shift mode         40% of 10 ns              ``clk``, ``ring_clk``
+``rst_n``, ``ring_rst_n``      one period, from the pin  none
+=============================  ========================  =====================
+
+The resets are bounded by ``set_max_delay`` of one period from the pin to
+their synchronizers, with no clock latency counted and no hold check. The
+chip top should time them in the same way, or as false paths behind its own
+reset synchronizers. Every input is timed with a ``BUFx2_ASAP7_75t_L`` driver
+and every output with a 10 fF load.
+
+7 Reset at the Ports
+====================
+
+The two domains are reset apart, as section 7 of the specification sets out.
+What each reset shows at the ports is given below.
+
+=======================  ==================================================================
+Event                    Seen at the ports
+=======================  ==================================================================
+``rst_n`` falls          Outputs may still change for two cycles. ``enq_ready`` and
+                         ``deq_credit_ready`` of every link are low from the third rising
+                         edge of ``clk`` on. Held descriptors and credits are lost.
+``rst_n`` rises          ``enq_ready`` and ``deq_credit_ready`` rise together on every link
+                         in the fifth cycle after the core logic leaves reset. The first
+                         transfer in that cycle is taken. Egress grants its free space
+                         again from that rise, since the tiles then hold no credit.
+Ring access, core reset  The reply word comes back "not executed". An access in flight
+                         when ``rst_n`` falls is answered "not executed", or executed after
+                         the reset if the reset was too short to be seen.
+``ring_rst_n`` low       ``ring_in`` is ignored. An access in flight ends without a reply.
+                         The core side and all traffic are not affected.
+``ring_rst_n`` rises     The first word is taken in the ring cycle that ends with the
+                         third rising edge of ``ring_clk``.
+=======================  ==================================================================
+
+8 Scan
+======
+
+Every flop is scanned. ``scan_en`` high shifts every chain and opens every
+clock gate. Shift runs at 100 MHz on ``clk`` (``scan_clk`` in the shift mode
+SDC), and on ``ring_clk`` for the ring chain. The chains are given below.
+
+===============  ======================================  ==============  ============
+Chains           Inputs and outputs                      Flops each      Clock
+===============  ======================================  ==============  ============
+Tile N, chain k  ``scan_in[9N+k]``, ``scan_out[9N+k]``,  1,112 or 1,113  ``clk``
+                 N from 0 to 7, k from 0 to 8
+Block's own      ``scan_in[72]`` to ``[74]``,            950             ``clk``
+                 ``scan_out[72]`` to ``[74]``
+Ring             ``scan_in[75]``, ``scan_out[75]``       59              ``ring_clk``
+===============  ======================================  ==============  ============
+
+ASAP7's scan flops have only QN, so the chains invert from flop to flop. A
+pattern generator reads the chain order and polarity from the routed
+netlist. In functional mode ``scan_en`` must be held low, and the scan ports
+are static.
+
+9 Bumps and Power
 =================
 
 The chip top places a 50 um checkerboard of bumps over the whole outline. Bump
@@ -97,23 +192,116 @@ left corner, VDD where i + j is even and VSS where it is odd, with i from 0 to 8
 and j from 0 to 4. Each bump lands on the block's M9 straps with a 20 um pad.
 The block has one supply pair, VDD and VSS, and nothing inside is power gated.
 
-7 Views
-=======
+The power and static IR drop at the peak workload, at TT, are given below.
+The activity comes from the workload run of each level's testbench
+(``test=workload``: every tile full, random ranks, send times that change
+eligibility every cycle, full-rate enqueue and dequeue on every link), run on
+the routed netlist without cell delays, so glitch power is left out.
+
+============  =======  ===============  =====================  =====
+Level         Power    Annotated pins   Worst static drop      Limit
+============  =======  ===============  =====================  =====
+sched_tile    8.86 mW  100% of 174,477  0.261% (1.82 mV, VDD)  0.6%
+egress_sched  85.1 mW  100% of 64,158   0.668% (4.67 mV, VSS)  1.8%
+============  =======  ===============  =====================  =====
+
+The block's figure includes the eight tiles at the power of their own run.
+The tile is fed at its M6 pin shapes and the block at the bump pads, so the
+two drops add. Their sum is 0.928% at the measured power, and
+1.16% at 1.25 times that power, against the specification's 3%. The
+maps below show the drop of each net, tile first.
+
+.. image:: images/ir_sched_tile_VDD.png
+   :width: 300
+
+.. image:: images/ir_sched_tile_VSS.png
+   :width: 300
+
+.. image:: images/ir_egress_sched_VDD.png
+   :width: 450
+
+.. image:: images/ir_egress_sched_VSS.png
+   :width: 450
+
+10 Views
+========
 
 ``make handoff`` gathers the views of both levels into ``build/handoff/``, a
-folder for each level, as listed below.
+folder for each level. Each view and what it was checked against are given
+below.
 
-=================================  ==================================================
-File                               Contents
-=================================  ==================================================
-``LEVEL.gds``                      Layout, the block's with the tile's merged in
-``LEVEL.lef``                      Abstract with pins and blockages of the used layers
-``LEVEL_slow.lib`` and others      Timing views of the routed level at SS, TT and FF
-``LEVEL.v``                        Routed netlist, without taps and fill
-``LEVEL.spef``                     Extracted parasitics of the routed level
-``LEVEL.func.sdc``, ``.shift.sdc`` Constraints of the functional and scan shift modes
-=================================  ==================================================
+=============================  =====================================  =========================================
+File                           Contents                               Checked against
+=============================  =====================================  =========================================
+``LEVEL.gds``                  Layout, the block's with the tile's    Sign-off DRC on sampled windows, and the
+                               merged in                              database's wires, cells, opens and shorts
+``LEVEL.lef``                  Abstract with pins and blockages of    The tile's: the block's floorplan and
+                               the used layers                        routing, which read it. The block's: not
+                                                                      checked
+``LEVEL_slow.lib`` and others  Timing views of the routed level at    The block's: ``make liberty-check``
+                               SS, TT and FF                          against the routed block. The tile's: the
+                                                                      block's sign-off, which times the tiles
+                                                                      by them
+``LEVEL.v``                    Routed netlist, without taps and fill  Equivalence with the RTL (scan held off),
+                                                                      gate simulation of every bench test
+``LEVEL.spef``                 Parasitics by the flow's extraction    Not compared with the sign-off's own
+                                                                      extraction, which gives the tile 11% less
+                                                                      wire capacitance
+``LEVEL.MODE.sdc``             Constraints of the functional and      Setup and hold at SS and FF against the
+                               scan shift modes, stand-alone          original SDC, equal within 0.1 ps
+=============================  =====================================  =========================================
 
 The timing views were written one corner a session from the functional SDC
-without its driving cells. The SDCs source the sign-off command's helper for
-the mean clock arrival, from which the port budgets count.
+without its driving cells, so their arcs hold no driving cell. They carry the
+5% OCV derates in their setup and hold constraints but not in their
+clock-to-output arcs, and no clock uncertainty. The chip top adds its own
+uncertainty and its derate on the views' output delays.
+
+The SDCs stand alone. Each port delay counts from the register clock pin
+whose arrival is nearest the mean arrival at that corner, spelled out for
+each corner. The reader sets ``handoff_corner`` to ``slow``, ``typical`` or
+``fast`` before reading the file, which stops with an error otherwise. A
+table at the head of each file gives the mean arrival and the reference pin
+of every clock and corner, and the sums of the routed database and SPEF that
+they were read from.
+
+The Liberty check compares, at each corner, the setup and hold that the
+block's views give at every input with the routed block's own timing of the
+same path, and the clock-to-output delay of every output. A difference passes
+within the larger of 2 ps and 1% of the arc. The largest difference of each
+port group is given below, in ps, view less routed block.
+
+=======  ==========  =====  ====  ===========  ============
+Corner   Ports       Setup  Hold  Late output  Early output
+=======  ==========  =====  ====  ===========  ============
+slow     enqueue     0.01   0.01  0.57         1.25
+slow     credit      4.03   0.20  2.28         3.09
+slow     dequeue     -      -     0.58         1.12
+slow     time stamp  0.00   0.00  -            -
+slow     ring        0.06   0.03  1.16         1.61
+slow     scan        0.01   0.01  3.18         4.21
+typical  enqueue     0.01   0.01  0.45         0.86
+typical  credit      2.23   0.13  1.42         1.93
+typical  dequeue     -      -     0.60         0.89
+typical  time stamp  0.01   0.00  -            -
+typical  ring        0.07   0.02  0.80         1.12
+typical  scan        0.01   0.01  2.56         3.43
+fast     enqueue     0.01   0.01  0.44         0.62
+fast     credit      1.61   0.12  1.09         1.50
+fast     dequeue     -      -     0.50         0.66
+fast     time stamp  0.01   0.01  -            -
+fast     ring        0.05   0.01  0.56         0.85
+fast     scan        0.01   0.01  2.11         2.72
+=======  ==========  =====  ====  ===========  ============
+
+11 Open Items
+=============
+
+- The Liberty check fails on six setup arcs of ``deq_credit``, five at SS (2.9 to 4.0 ps over the
+  view's arc, against tolerances of 2.0 to 2.4 ps) and one at TT (2.2 ps). The view errs on the safe side
+  there, and the miss is listed in ``signoff/pending``.
+- The sign-off's DRC runs on sampled windows (36 of 100 at the tile, 225 of 1,125 at the block), and ASAP7 has no
+  LVS deck that extracts devices.
+- The tile's Liberty views are checked only through the block's sign-off,
+  which times the tiles by them.
+- One set of RC rules serves every corner.
