@@ -194,8 +194,13 @@ size, placement, routing, power, slack, constrained and exceptions checks
 ``runs/signoff.csv``: setup +52.0 ps, hold +10.4 ps, cell area 2,773.9 um2,
 wire length 302,781 um, and 14.2 mW in the block's own cells, which with the
 tiles' 70.9 mW of run 006 makes 85.1 mW. The record was therefore left as it
-stood. That build held no tile run, so the command counted the tiles at no
-power there.
+stood for the run. That build held no tile run, so the command counted the
+tiles at no power there.
+
+After the run, the block's size, placement, routing, slack and power checks
+ran once more on its build with ``--record``, and ``runs/signoff.csv`` took
+its figures: setup +52.0 ps, hold +10.4 ps, power 85.09 mW, cell area
+2,773.95 um2 and wire length 302,781 um, each within 2% of the old record.
 
 8 Notes and Unchecked
 =====================

@@ -2,19 +2,19 @@ name,figure,value
 egress_sched,bench_deq_latency_max,8
 egress_sched,bench_equal_rank_wait_max,176
 egress_sched,bench_port_mpps_min,600.24
-egress_sched,cell_area_um2,2783.21
+egress_sched,cell_area_um2,2773.95
 egress_sched,core_area_um2,110876
 egress_sched,die_area_um2,112500
 egress_sched,excepted_endpoints,180
 egress_sched,exceptions,30
-egress_sched,hold_slack_ns,0.011054
+egress_sched,hold_slack_ns,0.010418
 egress_sched,max_delays_ns,0.833
 egress_sched,period_ns,0.833
-egress_sched,power_mw,85.2031
-egress_sched,setup_slack_ns,0.054213
+egress_sched,power_mw,85.0939
+egress_sched,setup_slack_ns,0.051989
 egress_sched,synth_cells,7697
 egress_sched,timed_endpoints,13678
-egress_sched,wire_length_um,306036
+egress_sched,wire_length_um,302781
 sched_tile,bench_equal_rank_wait_max,2489
 sched_tile,bench_tile_mpps_min,600.24
 sched_tile,cell_area_um2,6655.32
