@@ -130,7 +130,7 @@ proc reference_clocks {sdc} {
 # Session with the original SDC
 #------------------------------------------------------------------------------
 # The reference pin is the register clock pin nearest the mean arrival at
-# this corner, as the sign-off helper finds it behind the clock tree.
+# this corner, as the sign-off command's SDC procedures find it behind the clock tree.
 if {$step eq "record"} {
   load_routed
   read_clocked_sdc $source_sdc
@@ -164,7 +164,7 @@ if {$step eq "check"} {
   set handoff_corner $corner
   read_clocked_sdc $source_sdc
   if {[info commands at_mean_arrival] ne "" || [info commands mean_clock_arrival] ne ""} {
-    fail "$source_sdc reached the sign-off helper"
+    fail "$source_sdc reached the sign-off command's SDC procedures"
   }
   write_result check $corner [dict create figures [slack_figures]]
   exit 0
@@ -274,7 +274,7 @@ foreach line $source_lines {
   lappend output $line
 }
 if {!$banner_end || !$removed} {
-  fail "$source_sdc has no banner or does not source the sign-off helper"
+  fail "$source_sdc has no banner or does not source the sign-off command's SDC procedures"
 }
 
 set text [join $output \n]
