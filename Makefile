@@ -227,20 +227,51 @@ own-checks: signoff-top
 	$(MAKE) $(OWN_CHECKS)
 	$(call clock_line,own checks,end)
 
-# Pictures of the static drop of each supply net, from the last whole run
-IR_LEVELS ?= $(TILE) $(TOP)
+# Python for the pictures, with the plotting packages from PyPI. PLOT_ENV
+# stays in build/ when BUILD_DIR points at another run's outputs.
+PLOT_ENV      ?= build/plot
+PLOT_PYTHON   := $(PLOT_ENV)/bin/python
+PLOT_PACKAGES := matplotlib==3.11.2 numpy==2.4.6
 
-.PHONY: ir-maps
-ir-maps:
+$(PLOT_ENV).sum: FORCE
+	$(call write_stamp,,$(PLOT_PACKAGES))
+
+$(PLOT_ENV)/ready: $(PLOT_ENV).sum
+	rm -rf $(PLOT_ENV)
+	python3 -m venv $(PLOT_ENV)
+	$(PLOT_PYTHON) -m pip install --quiet --disable-pip-version-check $(PLOT_PACKAGES)
+	@echo '$(PLOT_PACKAGES)' > $@
+
+# Pictures of the static drop of each supply net, from the last whole run
+IR_LEVELS    ?= $(TILE) $(TOP)
+IR_MAPS_WORK ?= $(BUILD_DIR)/ir_maps
+
+# $(call ir_map,LEVEL,NET,VOLTAGES,OUT)
+ir_map = $(PLOT_PYTHON) scripts/ir_map.py --level $(1) --net $(2) --voltages $(3) \
+         --log $(BUILD_DIR)/signoff/$(1)/ir/$(2).log --report $(BUILD_DIR)/signoff/$(1)/report.json \
+         --layout $(BUILD_DIR)/$(1)/final.def --blocks $(TILE_DIR)/$(TILE).lef --out $(4)
+
+.PHONY: ir-maps ir-maps-bad
+ir-maps: $(PLOT_ENV)/ready
+	@mkdir -p $(IMAGE_DIR)
 	@for level in $(IR_LEVELS); do \
-	  dir=$(BUILD_DIR)/signoff/$$level/ir; \
-	  supply=$$(awk '/^Supply voltage/ {print $$4}' $$dir/VDD.log 2>/dev/null); \
-	  test -n "$$supply" || { echo "ir maps: no supply voltage in $$dir/VDD.log"; exit 1; }; \
 	  for net in VDD VSS; do \
-	    python3 scripts/ir_map.py --voltages $$dir/$$net.voltage.csv --supply $$supply \
-	      $$(test $$net = VSS && echo --ground) --out $(IMAGE_DIR)/ir_$${level}_$$net.png || exit 1; \
+	    $(call ir_map,$$level,$$net,$(BUILD_DIR)/signoff/$$level/ir/$$net.voltage.csv,$(IMAGE_DIR)/ir_$${level}_$$net.png) || exit 1; \
 	  done; \
 	done
+
+# The tile's VDD table, with the voltage of its first row left empty, must be refused
+ir-maps-bad: $(PLOT_ENV)/ready
+	@rm -rf $(IR_MAPS_WORK) && mkdir -p $(IR_MAPS_WORK)
+	@sed '2s/,[^,]*$$/,/' $(BUILD_DIR)/signoff/$(TILE)/ir/VDD.voltage.csv > $(IR_MAPS_WORK)/VDD.voltage.csv
+	@if $(call ir_map,$(TILE),VDD,$(IR_MAPS_WORK)/VDD.voltage.csv,$(IR_MAPS_WORK)/ir_$(TILE)_VDD.png) \
+	    > $(IR_MAPS_WORK)/ir_maps_bad.log 2>&1; then \
+	  echo "ir maps drew a VDD table with a row that has no voltage"; exit 1; \
+	fi; \
+	cat $(IR_MAPS_WORK)/ir_maps_bad.log; \
+	grep -q 'VDD.voltage.csv, line 2: unreadable row' $(IR_MAPS_WORK)/ir_maps_bad.log && \
+	  test ! -e $(IR_MAPS_WORK)/ir_$(TILE)_VDD.png && \
+	  echo "ir maps refused the VDD table with a row that has no voltage"
 
 # Views for the chip top, each level in a folder of its own
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff

@@ -208,20 +208,34 @@ egress_sched  85.1 mW  100% of 64,158   0.668% (4.67 mV, VSS)  1.8%
 The block's figure includes the eight tiles at the power of their own run.
 The tile is fed at its M6 pin shapes and the block at the bump pads, so the
 two drops add. Their sum is 0.928% at the measured power, and
-1.16% at 1.25 times that power, against the specification's 3%. The
-maps below show the drop of each net, tile first.
+1.16% at 1.25 times that power, against the specification's 3%.
 
-.. image:: images/ir_sched_tile_VDD.png
-   :width: 300
+The maps below show the drop of each net, tile first, from the voltage tables
+of run 009 at TT. ``make ir-maps`` draws each map about 800 pixels wide, with
+a colour scale in mV and a title that gives the level, net, corner, power and
+worst drop. The maps of this release carry only a bare colour bar, from no
+drop (blue) to the worst drop of each map (red), and they are redrawn in the
+new form from the next sign-off run.
 
-.. image:: images/ir_sched_tile_VSS.png
-   :width: 300
+.. figure:: images/ir_sched_tile_VDD.png
+   :width: 640
 
-.. image:: images/ir_egress_sched_VDD.png
-   :width: 450
+   sched_tile, VDD, TT, 8.86 mW, run 009. Worst drop 1.82 mV.
 
-.. image:: images/ir_egress_sched_VSS.png
-   :width: 450
+.. figure:: images/ir_sched_tile_VSS.png
+   :width: 640
+
+   sched_tile, VSS, TT, 8.86 mW, run 009. Worst rise 1.70 mV.
+
+.. figure:: images/ir_egress_sched_VDD.png
+   :width: 640
+
+   egress_sched, VDD, TT, 85.1 mW with the tiles, run 009. Worst drop 3.60 mV.
+
+.. figure:: images/ir_egress_sched_VSS.png
+   :width: 640
+
+   egress_sched, VSS, TT, 85.1 mW with the tiles, run 009. Worst rise 4.67 mV.
 
 10 Views
 ========

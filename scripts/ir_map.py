@@ -4,88 +4,138 @@
 # =============================================================================
 
 import argparse
-import csv
-import struct
+import os
 import sys
-import zlib
 
+import matplotlib
+
+matplotlib.use("Agg")
+
+import matplotlib.patches
+import matplotlib.pyplot as pyplot
 import numpy
 
+from ir_tables import TableError, read_analysis, read_layout, read_macro_sizes, read_pins, read_supply
 
-# Blue for no drop through green and yellow to red for the largest
-COLOURS = numpy.array([
-    [0, 0, 160], [0, 96, 255], [0, 200, 200], [0, 200, 0],
-    [255, 230, 0], [255, 128, 0], [210, 0, 0],
-], dtype=float)
+# Map width and margins in inches, at 100 dots an inch
+DPI = 100
+MAP_WIDTH = 8.0
+LEFT, RIGHT, BOTTOM, TOP = 0.9, 1.5, 0.7, 1.0
 
-
-def colour_of(fraction):
-    position = numpy.clip(fraction, 0.0, 1.0) * (len(COLOURS) - 1)
-    lower = numpy.floor(position).astype(int)
-    upper = numpy.minimum(lower + 1, len(COLOURS) - 1)
-    weight = (position - lower)[..., None]
-    return (COLOURS[lower] * (1 - weight) + COLOURS[upper] * weight).astype(numpy.uint8)
+# About this many bins across the die, each a whole number of row pairs
+BINS_ACROSS = 100
 
 
-def write_png(path, pixels):
-    height, width, _ = pixels.shape
-    rows = b"".join(b"\x00" + pixels[row].tobytes() for row in range(height))
+def draw(args):
+    analysis = read_analysis(args.report)
+    if analysis.level != args.level:
+        raise TableError(f"{args.report} is the report of {analysis.level}, not of {args.level}")
+    supply = read_supply(args.log)
+    pins = read_pins(args.voltages)
+    layout = read_layout(args.layout)
+    sizes = read_macro_sizes(args.blocks) if args.blocks else {}
 
-    def chunk(kind, data):
-        body = kind + data
-        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+    # A ground net's supply is 0 V, and its rise is its drop
+    ground = supply == 0.0
+    xs = numpy.array([pin.x for pin in pins])
+    ys = numpy.array([pin.y for pin in pins])
+    volts = numpy.array([pin.volts for pin in pins])
+    drops = 1000.0 * ((volts - supply) if ground else (supply - volts))
+    worst = int(numpy.argmax(drops))
+    worst_drop = float(drops[worst])
 
-    with open(path, "wb") as file:
-        file.write(b"\x89PNG\r\n\x1a\n")
-        file.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        file.write(chunk(b"IDAT", zlib.compress(rows, 9)))
-        file.write(chunk(b"IEND", b""))
+    # Blocks show as outlines, since the table holds one point for each
+    blocks = {name: part for name, part in layout.components.items() if part.master in sizes}
+    unplaced = sorted(name for name, part in blocks.items() if part.x is None)
+    if unplaced:
+        raise TableError(f"{args.layout} leaves blocks unplaced: {', '.join(unplaced)}")
+    cells = numpy.array([pin.instance not in blocks for pin in pins])
+    if not cells.any():
+        raise TableError(f"{args.voltages} holds no cell outside the blocks")
+
+    # Worst drop in each bin
+    left, bottom, right, top = layout.die
+    width, height = right - left, top - bottom
+    pair = 2 * layout.row_height
+    bin_size = pair * max(1, round(width / BINS_ACROSS / pair))
+    columns = int(numpy.ceil(width / bin_size))
+    rows = int(numpy.ceil(height / bin_size))
+    column = numpy.clip(((xs[cells] - left) / bin_size).astype(int), 0, columns - 1)
+    row = numpy.clip(((ys[cells] - bottom) / bin_size).astype(int), 0, rows - 1)
+    grid = numpy.full((rows, columns), -numpy.inf)
+    numpy.maximum.at(grid, (row, column), drops[cells])
+    grid = numpy.ma.masked_invalid(grid)
+
+    # Figure with the map at MAP_WIDTH and the die's aspect
+    map_height = MAP_WIDTH * height / width
+    figure_width = LEFT + MAP_WIDTH + RIGHT
+    figure_height = BOTTOM + map_height + TOP
+    figure = pyplot.figure(figsize=(figure_width, figure_height), dpi=DPI)
+    axes = figure.add_axes([LEFT / figure_width, BOTTOM / figure_height,
+                            MAP_WIDTH / figure_width, map_height / figure_height])
+    scale_axes = figure.add_axes([(LEFT + MAP_WIDTH + 0.25) / figure_width, BOTTOM / figure_height,
+                                  0.22 / figure_width, map_height / figure_height])
+
+    colours = matplotlib.colormaps["turbo"].copy()
+    colours.set_bad("#d9d9d9")
+    image = axes.imshow(grid, origin="lower", extent=(left, left + columns * bin_size, bottom, bottom + rows * bin_size),
+                        cmap=colours, vmin=0.0, vmax=max(worst_drop, 1e-3), interpolation="nearest")
+    axes.set_xlim(left, right)
+    axes.set_ylim(bottom, top)
+    axes.set_xlabel("x (um)")
+    axes.set_ylabel("y (um)")
+
+    for name, part in sorted(blocks.items()):
+        block_width, block_height = sizes[part.master]
+        if part.orient in ("E", "W", "FE", "FW"):
+            block_width, block_height = block_height, block_width
+        axes.add_patch(matplotlib.patches.Rectangle((part.x, part.y), block_width, block_height,
+                                                    fill=False, edgecolor="#505050", linewidth=1.0))
+        axes.text(part.x + block_width / 2, part.y + block_height / 2, name,
+                  ha="center", va="center", fontsize=10, color="#404040")
+
+    axes.plot(xs[worst], ys[worst], marker="x", markersize=11, markeredgewidth=2.5, color="white")
+    axes.plot(xs[worst], ys[worst], marker="x", markersize=9, markeredgewidth=1.2, color="black")
+
+    kind = "rise above" if ground else "drop below"
+    scale = figure.colorbar(image, cax=scale_axes)
+    scale.set_label(f"{args.net} {kind} {supply:g} V (mV)")
+
+    # Caption
+    power = f"{analysis.power_mw:.3g} mW"
+    title = f"{args.level} {args.net}, {analysis.corner}, {power}, worst drop {worst_drop:.2f} mV"
+    figure.text(LEFT / figure_width, 1 - 0.35 / figure_height, title, fontsize=14, weight="bold", va="center")
+    detail = (f"Static drop at the {len(pins):,} supply pins of the sign-off run's IR analysis, "
+              f"worst (x) at ({pins[worst].x:.2f}, {pins[worst].y:.2f}) um")
+    if blocks:
+        detail += ". Outlined blocks have maps of their own"
+    figure.text(LEFT / figure_width, 1 - 0.7 / figure_height, detail, fontsize=9.5, va="center", color="#303030")
+
+    figure.savefig(args.out, dpi=DPI, metadata={"Software": None})
+    pyplot.close(figure)
+
+    print(f"ir map {args.out}: {title}, {len(pins)} pins, bins of {bin_size:.2f} um, "
+          f"{int(figure_width * DPI)} x {int(figure_height * DPI)} pixels")
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Draw the IR drop of a supply net from its voltage table.")
-    parser.add_argument("--voltages", required=True, help="NET.voltage.csv of the sign-off's ir check")
-    parser.add_argument("--supply", type=float, required=True, help="supply voltage of the analysis, in V")
-    parser.add_argument("--ground", action="store_true", help="the net is a ground net, whose rise is the drop")
+    parser = argparse.ArgumentParser(description="Draw the static IR drop of one supply net.")
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--net", required=True)
+    parser.add_argument("--voltages", required=True, help="NET.voltage.csv of the sign-off's IR check")
+    parser.add_argument("--log", required=True, help="NET.log of the same analysis, for the supply voltage")
+    parser.add_argument("--report", required=True, help="report.json of the level's sign-off run")
+    parser.add_argument("--layout", required=True, help="routed DEF of the level, for its outline")
+    parser.add_argument("--blocks", help="LEF of the hard blocks inside, drawn as outlines")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--pixel", type=float, default=1.0, help="pixel size in um")
     args = parser.parse_args()
 
-    # Voltage at every cell pin
-    xs, ys, drops = [], [], []
-    with open(args.voltages, newline="") as file:
-        for row in csv.DictReader(file):
-            voltage = float(row["Voltage"])
-            xs.append(float(row["X location"]))
-            ys.append(float(row["Y location"]))
-            drops.append(voltage if args.ground else args.supply - voltage)
-    if not drops:
-        sys.exit(f"no pin voltages in {args.voltages}")
-    xs, ys, drops = numpy.array(xs), numpy.array(ys), numpy.array(drops) * 1000.0
-
-    # Worst drop in each pixel
-    columns = int(numpy.ceil(xs.max() / args.pixel)) + 1
-    rows = int(numpy.ceil(ys.max() / args.pixel)) + 1
-    grid = numpy.full((rows, columns), numpy.nan)
-    column = (xs / args.pixel).astype(int)
-    row = (ys / args.pixel).astype(int)
-    order = numpy.argsort(drops)
-    grid[row[order], column[order]] = drops[order]
-
-    # Map, north up, and a scale bar from 0 to the worst drop on the right
-    worst = float(drops.max())
-    scale = worst if worst > 0 else 1.0
-    pixels = numpy.full((rows, columns + 12, 3), 255, dtype=numpy.uint8)
-    filled = ~numpy.isnan(grid)
-    pixels[:, :columns][filled] = colour_of(grid[filled] / scale)
-    pixels[:, :columns][~filled] = 235
-    bar = numpy.linspace(0.0, 1.0, rows)[:, None].repeat(8, axis=1)
-    pixels[:, columns + 4:] = colour_of(bar)
-    write_png(args.out, pixels[::-1].copy())
-
-    percent = 100.0 * worst / 1000.0 / args.supply
-    print(f"ir map {args.out}: {len(drops)} pins, worst drop {worst:.2f} mV ({percent:.3f}% of {args.supply} V), "
-          f"mean {float(drops.mean()):.2f} mV, scale 0 (blue) to {worst:.2f} mV (red)")
+    try:
+        draw(args)
+    except TableError as error:
+        if os.path.exists(args.out):
+            os.remove(args.out)
+        sys.exit(f"ir map {args.level} {args.net}: {error}")
 
 
 if __name__ == "__main__":
