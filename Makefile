@@ -286,6 +286,7 @@ handoff: layout
 	cp $(TOP_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)/
 	for corner in slow typical fast; do cp $(TOP_DIR)/$(TOP)_$$corner.lib $(HANDOFF_DIR)/$(TOP)/; done
 	$(MAKE) handoff-sdc
+	$(MAKE) handoff-ir
 	@ls -l $(HANDOFF_DIR)/*
 
 # -----------------------------------------------------------------------------

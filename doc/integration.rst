@@ -263,6 +263,8 @@ File                           Contents                               Checked ag
                                                                       wire capacitance
 ``LEVEL.MODE.sdc``             Constraints of the functional and      Setup and hold at SS and FF against the
                                scan shift modes, stand-alone          original SDC, equal within 0.1 ps
+``LEVEL.ir_drop.csv``          Static IR drop of every instance at    Its instances against the routed DEF's,
+                               TT, from the sign-off run              and that DEF against the one signed off
 =============================  =====================================  =========================================
 
 The timing views were written one corner a session from the functional SDC
@@ -278,6 +280,28 @@ each corner. The reader sets ``handoff_corner`` to ``slow``, ``typical`` or
 table at the head of each file gives the mean arrival and the reference pin
 of every clock and corner, and the sums of the routed database and SPEF that
 they were read from.
+
+The IR drop file holds one row for each instance of the routed DEF, fill
+and taps included, read from the voltage tables of the level's sign-off run
+at TT. Comment lines at its head give the level, corner, power, supply, the
+run's folder and the SHA-256 of the layout. Its columns are given below.
+
+==================  ====================================================
+Column              Contents
+==================  ====================================================
+``instance``        Instance name as in the DEF
+``x_um``, ``y_um``  Centre of the instance's supply pins, in um
+``vdd_drop_mv``     Worst VDD drop below the supply over its pins, in mV
+``vss_rise_mv``     Worst VSS rise above 0 V over its pins, in mV
+==================  ====================================================
+
+At the block each tile is a single row, read at one point of the block's grid
+near the tile's centre. A cell inside a tile sees that row's drop added to
+its own row in the tile's file, as the worst drops in section 9 add. The file
+is written only when every placed instance appears in both voltage tables and
+no other instance does, and when the DEF is the one that the sign-off report
+lists. ``make handoff-ir-bad`` shows the check refusing a VDD table with one
+instance renamed.
 
 The Liberty check compares, at each corner, the setup and hold that the
 block's views give at every input with the routed block's own timing of the

@@ -1,5 +1,5 @@
 # =============================================================================
-# handoff.mk  Stand-alone SDCs and Liberty check for the chip top
+# handoff.mk  Chip-top SDCs, cell IR drops and Liberty check
 # =============================================================================
 
 HANDOFF_DIR     ?= $(BUILD_DIR)/handoff
@@ -16,7 +16,7 @@ HANDOFF_ENV = LAYOUT_BUILD=$(BUILD_DIR) THREADS=$(THREADS) HANDOFF_DIR=$(HANDOFF
 HANDOFF_SDCS := $(foreach level,$(TILE) $(TOP),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)/$(level).$(mode).sdc))
 LIBERTY_ROUTED := $(foreach corner,$(LIBERTY_CORNERS),$(LIBERTY_WORK)/routed_$(corner).tsv)
 
-HANDOFF_TARGETS := handoff-sdc handoff-sdc-bad liberty-check liberty-check-bad
+HANDOFF_TARGETS := handoff-sdc handoff-sdc-bad handoff-ir handoff-ir-bad liberty-check liberty-check-bad
 
 .PHONY: $(HANDOFF_TARGETS)
 
@@ -62,6 +62,38 @@ handoff-sdc-bad: $(HANDOFF_DIR)/$(TILE)/$(TILE).func.sdc
 	grep -E '^handoff sdc' $(HANDOFF_WORK)/cases/handoff_sdc_bad.log; \
 	grep -q '^handoff sdc $(TILE).func: FAIL.*input_setup_wns at slow differs' $(HANDOFF_WORK)/cases/handoff_sdc_bad.log && \
 	  echo "handoff sdc check refused port delays on the ideal clock"
+
+# -----------------------------------------------------------------------------
+# Static IR drop of each instance
+# -----------------------------------------------------------------------------
+# Read from the sign-off run of each level, against the layout handed off
+IR_CELL_LEVELS := $(TILE) $(TOP)
+
+ir_cells = python3 scripts/ir_cells.py --level $(1) --ir $(2) --report $(BUILD_DIR)/signoff/$(1)/report.json \
+           --layout $(BUILD_DIR)/$(1)/final.def --out $(3)
+
+handoff-ir:
+	@for level in $(IR_CELL_LEVELS); do \
+	  mkdir -p $(HANDOFF_DIR)/$$level; \
+	  $(call ir_cells,$$level,$(BUILD_DIR)/signoff/$$level/ir,$(HANDOFF_DIR)/$$level/$$level.ir_drop.csv) || exit 1; \
+	done
+
+# The tile's VDD table, with one clock gate renamed, must be refused
+IR_BAD_INSTANCE := u_select.u_s1_gate.u_gate
+IR_BAD_CASE     := $(HANDOFF_WORK)/cases/ir
+
+handoff-ir-bad:
+	@rm -rf $(IR_BAD_CASE) && mkdir -p $(IR_BAD_CASE)
+	@cp $(addprefix $(BUILD_DIR)/signoff/$(TILE)/ir/,VDD.log VSS.log VSS.voltage.csv) $(IR_BAD_CASE)/
+	@python3 tests/cases/ir_cells_bad/rename_instance.py --instance '$(IR_BAD_INSTANCE)' --to '$(IR_BAD_INSTANCE)_eco' \
+	  $(BUILD_DIR)/signoff/$(TILE)/ir/VDD.voltage.csv $(IR_BAD_CASE)/VDD.voltage.csv
+	@if $(call ir_cells,$(TILE),$(IR_BAD_CASE),$(IR_BAD_CASE)/$(TILE).ir_drop.csv) > $(IR_BAD_CASE)/ir_cells_bad.log 2>&1; then \
+	  echo "ir cells check passed a VDD table with an instance renamed"; exit 1; \
+	fi; \
+	cat $(IR_BAD_CASE)/ir_cells_bad.log; \
+	grep -qF '1 instance missing from VDD.voltage.csv: $(IR_BAD_INSTANCE)' $(IR_BAD_CASE)/ir_cells_bad.log && \
+	grep -qF '1 instance in VDD.voltage.csv but not placed: $(IR_BAD_INSTANCE)_eco' $(IR_BAD_CASE)/ir_cells_bad.log && \
+	  echo "ir cells check refused the VDD table with an instance renamed"
 
 # -----------------------------------------------------------------------------
 # Liberty views of the block against its routed timing
