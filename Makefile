@@ -191,7 +191,13 @@ tools-check:
 	done
 	@$(tool_versions)
 
-ci: bench synth equiv-final $(LAYOUT_CI) slvt early ci-gate
+# The tile's chains are stitched again behind its clock tree, so CI traces
+# and shifts the chains of the routed netlists too
+ci: bench synth equiv-final $(LAYOUT_CI) slvt early ci-gate ci-scan
+
+.PHONY: ci-scan
+ci-scan: $(LAYOUT_CI)
+	$(MAKE) scan-shift
 
 # The gate reads the routed levels and builds nothing itself
 .PHONY: ci-gate

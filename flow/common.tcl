@@ -158,6 +158,32 @@ proc set_cell_limits {} {
   set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* SDFH*_SL ICG*}]
 }
 
+# The platform bars every cell of fractional drive, the kit's LVT delay cells
+# among them. Their pins are drawn as a BUFx2's, so hold repair alone takes
+# them again, one delay cell in place of a string of buffers. Slew, setup and
+# port repair keep to full buffers.
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+proc repair_hold {} {
+  unset_dont_use [get_lib_cells $::delay_cells]
+  repair_timing -hold -hold_margin $::hold_margin
+  set_dont_use [get_lib_cells $::delay_cells]
+}
+
+# Cells added for hold, and delay cells that hold repair sized in place
+proc count_hold_cells {} {
+  set added 0
+  set delay 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      incr added
+    } elseif {[lsearch -exact $::delay_cells [[$inst getMaster] getName]] >= 0} {
+      incr delay
+    }
+  }
+  return [list $added $delay]
+}
+
 # The top times each tile by the view of the placed tile for the corner.
 # From the clock tree on, the stages set tile_view to the routed tile's view,
 # which holds the tile's own clock insertion delay.
@@ -419,6 +445,276 @@ proc stitch_chains {flops chain_ports} {
     lappend lengths [llength $chain]
   }
   return $lengths
+}
+
+#------------------------------------------------------------------------------
+# Scan chains in the order of the clock tree
+#------------------------------------------------------------------------------
+# A hop between two flops on one leaf net of the tree meets hold with no
+# delay, and a hop between the leaves of one clock gate shares nearly all its
+# clock path. Once the tree is built, each chain is therefore stitched again
+# leaf by leaf and gate by gate, so that only the few hops between gates rest
+# on the tree's skew.
+
+proc clock_driver_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        return [[$inst findITerm A] getNet]
+      }
+      return ""
+    }
+  }
+  return ""
+}
+
+# The net at the head of the buffer tree above a clock pin: a clock gate's
+# output, or the clock port's net
+proc clock_root_net {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set above [clock_driver_net $net]
+    if {$above eq "" || $above eq "NULL"} {
+      return $net
+    }
+    set net $above
+  }
+  error "clock tree above [$net getName] is deeper than 64 levels"
+}
+
+# The net that each chain's first SI takes: the port's net, or the output of
+# the port buffer behind it
+proc chain_head_net {port_name} {
+  set net [port_net $port_name]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+# Flops of one leaf in nearest-neighbour order from a start point
+proc order_leaf {flops x y} {
+  set left  $flops
+  set order {}
+  while {[llength $left]} {
+    set best_index 0
+    set best_distance Inf
+    set index 0
+    foreach flop $left {
+      lassign [inst_center $flop] fx fy
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best_index $index
+      }
+      incr index
+    }
+    set flop [lindex $left $best_index]
+    lappend order $flop
+    lassign [inst_center $flop] x y
+    set left [lreplace $left $best_index $best_index]
+  }
+  return $order
+}
+
+proc centroid {flops} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach flop $flops {
+    lassign [inst_center $flop] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
+}
+
+# Orders one chain's flops. Each clock root's part of the chain is visited
+# whole, and in it each leaf whole, the nearest leaf next. The parts west of
+# the chain's middle are visited going north and the others going south, so
+# that the chain starts and ends near the south edge.
+proc order_chain_by_clock {flops} {
+  set by_root {}
+  foreach flop $flops {
+    set leaf [[$flop findITerm CLK] getNet]
+    dict lappend by_root [[clock_root_net $leaf] getName] $flop
+  }
+
+  # A select stage's gate spans the whole chain, so its part is cut into
+  # bands across the chain, or the chain would run back south after it.
+  set parts {}
+  dict for {root members} $by_root {
+    set ys [lmap flop $members {lindex [inst_center $flop] 1}]
+    if {[microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]] <= $::chain_band} {
+      dict set parts $root $members
+      continue
+    }
+    foreach flop $members {
+      set leaf_y [lindex [centroid [dict get $::leaf_members [[[$flop findITerm CLK] getNet] getName]]] 1]
+      dict lappend parts "$root [expr {int([microns $leaf_y] / $::chain_band)}]" $flop
+    }
+  }
+  set middle [lindex [centroid $flops] 0]
+  set north {}
+  set south {}
+  dict for {root members} $parts {
+    lassign [centroid $members] x y
+    if {$x < $middle} {
+      lappend north [list $members $y]
+    } else {
+      lappend south [list $members $y]
+    }
+  }
+  set ordered_parts [concat [lsort -real -index 1 $north] [lsort -real -decreasing -index 1 $south]]
+
+  set chain {}
+  set x [lindex [centroid $flops] 0]
+  set y 0
+  foreach part $ordered_parts {
+    set members [lindex $part 0]
+    set leaves {}
+    foreach flop $members {
+      dict lappend leaves [[$flop findITerm CLK] getNet] $flop
+    }
+    set left [dict values $leaves]
+    while {[llength $left]} {
+      set best_index 0
+      set best_distance Inf
+      set index 0
+      foreach leaf_flops $left {
+        foreach flop $leaf_flops {
+          lassign [inst_center $flop] fx fy
+          set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+          if {$distance < $best_distance} {
+            set best_distance $distance
+            set best_index $index
+          }
+        }
+        incr index
+      }
+      set ordered [order_leaf [lindex $left $best_index] $x $y]
+      lappend chain {*}$ordered
+      lassign [inst_center [lindex $ordered end]] x y
+      set left [lreplace $left $best_index $best_index]
+    }
+  }
+
+  # A chain must not end on the first stage of a synchronizer.
+  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+    if {![string match -nocase *sync* [[lindex $chain $index] getName]]} {
+      break
+    }
+  }
+  if {$index >= 0 && $index < [llength $chain] - 1} {
+    set last  [lindex $chain $index]
+    set chain [concat [lreplace $chain $index $index] [list $last]]
+  }
+  return $chain
+}
+
+# Stitches the flops again into the same number of chains, of the same
+# lengths as before. Flops go to chains by the x position of their leaf, so
+# that a leaf is cut only where a chain ends. The port buffers of the scan
+# outputs stay and take the new last flops.
+set chain_band 20.0
+
+proc restitch_chains_by_clock {flops chain_ports} {
+  set leaves {}
+  foreach flop $flops {
+    dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set ::leaf_members $leaves
+  set by_leaf {}
+  dict for {leaf leaf_flops} $leaves {
+    set leaf_x [lindex [centroid $leaf_flops] 0]
+    foreach flop [lsort -integer -index 1 [lmap flop $leaf_flops {list $flop [lindex [inst_center $flop] 0]}]] {
+      lappend by_leaf [list [lindex $flop 0] $leaf_x]
+    }
+  }
+  set by_leaf [lsort -real -index 1 $by_leaf]
+
+  set chain_count [llength $chain_ports]
+  set flop_count  [llength $by_leaf]
+  set start 0
+  set lengths {}
+  for {set chain_index 0} {$chain_index < $chain_count} {incr chain_index} {
+    set end   [expr {($chain_index + 1) * $flop_count / $chain_count}]
+    set chain [order_chain_by_clock [lmap entry [lrange $by_leaf $start [expr {$end - 1}]] {lindex $entry 0}]]
+    set start $end
+    lassign [lindex $chain_ports $chain_index] in_port out_port
+
+    set previous [chain_head_net $in_port]
+    foreach flop $chain {
+      set si [$flop findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [output_net $flop QN]
+    }
+
+    set out_buffer [[ord::get_db_block] findInst [string trim [regsub -all {\W+} $out_port _] _]_buffer]
+    if {$out_buffer eq "NULL"} {
+      error "no port buffer in front of $out_port"
+    }
+    set buffer_input [$out_buffer findITerm A]
+    $buffer_input disconnect
+    $buffer_input connect $previous
+    set box [[lindex $chain end] getBBox]
+    $out_buffer setLocation [$box xMin] [$box yMin]
+    lappend lengths [llength $chain]
+  }
+  return $lengths
+}
+
+# Scan port pairs of the chains, scan_in[i] with scan_out[i]
+proc scan_port_pairs {} {
+  set block [ord::get_db_block]
+  set pairs {}
+  for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+    lappend pairs [list "scan_in\[$index\]" "scan_out\[$index\]"]
+  }
+  return $pairs
+}
+
+# Hops between flops on different leaves, and on different clock roots
+proc count_scan_crossings {} {
+  set leaves  0
+  set roots   0
+  set hops    0
+  set longest 0.0
+  set long    0
+  foreach flop [scan_flops] {
+    set net [[$flop findITerm SI] getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "QN"} {
+        continue
+      }
+      set launch_leaf  [[[$iterm getInst] findITerm CLK] getNet]
+      set capture_leaf [[$flop findITerm CLK] getNet]
+      incr hops
+      lassign [inst_center [$iterm getInst]] x0 y0
+      lassign [inst_center $flop] x1 y1
+      set length [microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+      set longest [expr {max($longest, $length)}]
+      if {$length > $::chain_band} {
+        incr long
+      }
+      if {$launch_leaf ne $capture_leaf} {
+        incr leaves
+        if {[clock_root_net $launch_leaf] ne [clock_root_net $capture_leaf]} {
+          incr roots
+        }
+      }
+    }
+  }
+  return [list $hops $leaves $roots [format %.1f $longest] $long]
 }
 
 proc write_chain_report {design groups} {

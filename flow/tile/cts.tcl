@@ -20,6 +20,22 @@ estimate_parasitics -placement
 clock_tree_synthesis
 report_cts -out_file [level_dir $design]/reports/cts.txt
 
+#------------------------------------------------------------------------------
+# Scan chains in tree order
+#------------------------------------------------------------------------------
+lassign [count_scan_crossings] hops leaf_crossings root_crossings longest long
+puts "scan hops by location: $hops, $leaf_crossings across leaves, $root_crossings across clock roots, $long over $chain_band um, longest $longest um"
+
+set chain_ports [scan_port_pairs]
+set lengths [restitch_chains_by_clock [scan_flops] $chain_ports]
+remove_dangling_ties
+write_chain_report $design [list clk $chain_ports $lengths]
+puts "scan chains: [llength $lengths], flops from [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+
+lassign [count_scan_crossings] hops leaf_crossings root_crossings longest long
+puts "scan hops by clock tree: $hops, $leaf_crossings across leaves, $root_crossings across clock roots, $long over $chain_band um, longest $longest um"
+detailed_placement
+
 estimate_parasitics -placement
 read_clocked_sdc $sdc
 
@@ -28,7 +44,7 @@ read_clocked_sdc $sdc
 #------------------------------------------------------------------------------
 repair_timing -setup
 if {$pre_route_hold} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold
 }
 
 #------------------------------------------------------------------------------

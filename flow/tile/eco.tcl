@@ -25,7 +25,7 @@ set snapshot [cell_snapshot]
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 set changed_nets [unroute_changed_nets $snapshot]
 global_route -end_incremental
@@ -44,6 +44,8 @@ save_stage $design eco
 #------------------------------------------------------------------------------
 extract_wires $dir $sdc eco
 
+lassign [count_hold_cells] added_hold sized_hold
+puts "hold cells: $added_hold added, $sized_hold delay cells sized in place"
 report_clock_arrivals $design eco slow
 report_corner_slack $design eco_after
 puts "limit violators after: [count_limit_violators $dir/reports/eco_after_limits.rpt]"

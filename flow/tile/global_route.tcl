@@ -37,7 +37,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 if {$pre_route_hold} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
