@@ -161,8 +161,10 @@ TOP_ROUTE_VIEWS := $(TILE_DIR)/$(TILE).lef $(TILE_DIR)/$(TILE)_final_slow.lib $(
 
 $(eval $(call layout_stage,$(TOP_DIR),cts,$(TOP_DIR)/cts.odb,flow/top/cts.tcl,\
   $(TOP_DIR)/placed.odb $(TOP_SDC) $(TOP_ROUTE_VIEWS) $(LAYOUT_COMMON) flow/top/cts.tcl,SDC=$(TOP_SDC)))
+$(eval $(call layout_stage,$(TOP_DIR),hold,$(TOP_DIR)/hold.odb,flow/top/hold.tcl,\
+  $(TOP_DIR)/cts.odb $(TOP_SDC) $(TOP_ROUTE_VIEWS) $(LAYOUT_COMMON) flow/top/hold.tcl,SDC=$(TOP_SDC)))
 $(eval $(call layout_stage,$(TOP_DIR),global_route,$(TOP_DIR)/global_route.odb,flow/top/global_route.tcl,\
-  $(TOP_DIR)/cts.odb $(TOP_SDC) $(TOP_ROUTE_VIEWS) $(LAYOUT_COMMON) flow/top/global_route.tcl,SDC=$(TOP_SDC)))
+  $(TOP_DIR)/hold.odb $(TOP_SDC) $(TOP_ROUTE_VIEWS) $(LAYOUT_COMMON) flow/top/global_route.tcl,SDC=$(TOP_SDC)))
 $(eval $(call layout_stage,$(TOP_DIR),detail_route,$(TOP_DIR)/detail_route.odb,flow/top/detail_route.tcl,\
   $(TOP_DIR)/global_route.odb $(TOP_SDC) $(TOP_ROUTE_VIEWS) $(LAYOUT_COMMON) flow/top/detail_route.tcl,SDC=$(TOP_SDC)))
 $(eval $(call layout_stage,$(TOP_DIR),eco,$(TOP_DIR)/eco.odb,flow/top/eco.tcl,\
@@ -187,7 +189,7 @@ ROUTE_STAGES  := cts global_route detail_route eco final
 
 .PHONY: layout layout-tile layout-top pictures abstract-tile timing-tile timing-top netlist-tile netlist-top \
         $(addsuffix -tile,$(LAYOUT_STAGES)) $(addsuffix -top,$(LAYOUT_STAGES)) \
-        $(addsuffix -tile,$(ROUTE_STAGES)) $(addsuffix -top,$(ROUTE_STAGES)) \
+        $(addsuffix -tile,$(ROUTE_STAGES)) $(addsuffix -top,$(ROUTE_STAGES)) hold-top \
         route route-tile route-top gds-tile gds-top abstract-final-tile abstract-top \
         floorplan-check floorplan-check-tile floorplan-check-top floorplan-check-bad bump-sources
 
@@ -195,6 +197,7 @@ $(foreach stage,$(LAYOUT_STAGES),$(eval $(stage)-tile: $(TILE_DIR)/$(stage).odb)
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(stage)-top: $(TOP_DIR)/$(stage).odb))
 $(foreach stage,$(ROUTE_STAGES),$(eval $(stage)-tile: $(TILE_DIR)/$(stage).odb))
 $(foreach stage,$(ROUTE_STAGES),$(eval $(stage)-top: $(TOP_DIR)/$(stage).odb))
+hold-top: $(TOP_DIR)/hold.odb
 
 abstract-tile: $(TILE_DIR)/$(TILE)_slow.lib $(TILE_DIR)/$(TILE)_typical.lib $(TILE_DIR)/$(TILE)_fast.lib
 timing-tile: $(TILE_DIR)/reports/placed_timing.rpt

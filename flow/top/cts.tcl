@@ -249,10 +249,10 @@ estimate_parasitics -placement
 read_clocked_sdc $sdc
 
 #------------------------------------------------------------------------------
-# Setup and hold repair
+# Setup repair
 #------------------------------------------------------------------------------
+# Hold is repaired in the next stage, with the fast corner alone.
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
 
 #------------------------------------------------------------------------------
 # Legalization

@@ -7,7 +7,7 @@ set design    egress_sched
 set dir       [level_dir $design]
 set sdc       [env_or SDC constraints/$design.func.sdc]
 set tile_view sched_tile_final
-load_stage $design cts {slow fast} ""
+load_stage $design hold {slow fast} ""
 estimate_parasitics -placement
 read_clocked_sdc $sdc
 
@@ -35,7 +35,11 @@ read_clocked_sdc $sdc
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+# Ends that meet the hold margin get no padding here. The post-route stage
+# repairs hold again on extracted wires, and padding on global routes had
+# put two or three more buffers behind half the enqueue registers, which
+# met the margin by 20 ps at the time.
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 puts "overflow: [expr {[file exists $congestion_report] ? "gcells over capacity, see $congestion_report" : "none"}]"
