@@ -258,6 +258,21 @@ floorplan-check-bad:
 	fi
 
 # -----------------------------------------------------------------------------
+# Hold paths from the block's inputs
+# -----------------------------------------------------------------------------
+# The routed block on its own extraction at the fast corner, unless TRACE_DB,
+# TRACE_SPEF or TRACE_CORNERS name another layout, parasitics or corners.
+# TRACE_LABEL names the report, build/egress_sched/reports/port_hold_trace_LABEL.txt.
+TRACE_ENV = TRACE_DB=$(TRACE_DB) TRACE_SPEF=$(TRACE_SPEF) TRACE_CORNERS="$(TRACE_CORNERS)" TRACE_LABEL=$(TRACE_LABEL)
+
+.PHONY: port-hold-trace
+port-hold-trace:
+	@mkdir -p $(TOP_DIR)/logs
+	@$(LAYOUT_ENV) $(TRACE_ENV) $(PNR) scripts/port_hold_trace.tcl > $(TOP_DIR)/logs/port_hold_trace.log 2>&1 || \
+	  { tail -20 $(TOP_DIR)/logs/port_hold_trace.log; exit 1; }
+	@grep -v -E '^(\[|read |generated-by)' $(TOP_DIR)/logs/port_hold_trace.log
+
+# -----------------------------------------------------------------------------
 # Bump feed points for the sign-off configuration
 # -----------------------------------------------------------------------------
 # The power table of the block's sign-off configuration is generated here
