@@ -26,7 +26,7 @@ set snapshot [cell_snapshot]
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 set changed_nets [unroute_changed_nets $snapshot]
 global_route -end_incremental
@@ -45,6 +45,8 @@ save_stage $design eco
 #------------------------------------------------------------------------------
 extract_wires $dir $sdc eco
 
+lassign [count_hold_cells] added_hold sized_hold
+puts "hold cells: $added_hold added, $sized_hold delay cells sized in place"
 report_tile_pin_arrivals $design eco slow
 report_clock_arrivals $design eco slow
 report_corner_slack $design eco_after
