@@ -164,9 +164,9 @@ proc set_cell_limits {} {
 # port repair keep to full buffers.
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
-proc repair_hold {} {
+proc repair_hold {args} {
   unset_dont_use [get_lib_cells $::delay_cells]
-  repair_timing -hold -hold_margin $::hold_margin
+  repair_timing -hold -hold_margin $::hold_margin {*}$args
   set_dont_use [get_lib_cells $::delay_cells]
 }
 
@@ -764,6 +764,55 @@ proc buffer_bare_inputs {} {
       -buffer_name ${name}_buffer -net_name ${name}_buffered
     puts "port buffer: [$bterm getName]"
   }
+}
+
+# A timing view times each input's setup with every output at its largest
+# load. An output whose driver also feeds logic inside the level would slow
+# that logic in the view alone, so each such output gets a buffer of its
+# own beside its pin, and its net is kept out of repair.
+proc buffer_shared_outputs {} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    set driver ""
+    set loads  {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+      continue
+    }
+    set base   [string trim [regsub -all {\W+} [$bterm getName] _] _]
+    set inside [odb::dbNet_create $block ${base}_inside]
+    $driver disconnect
+    $driver connect $inside
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $inside
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::buffer_cell] ${base}_output_buffer]
+    [$buffer findITerm A] connect $inside
+    [$buffer findITerm Y] connect $net
+    set pin_box [$bterm getBBox]
+    set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [dbu 1.0])}]
+    set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [dbu $::row_height])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    set_dont_touch [get_nets [$net getName]]
+    puts "output buffer: [$bterm getName], [llength $loads] loads inside moved off the port's net"
+    incr count
+  }
+  return $count
 }
 
 # Behind the clock tree the port delays count from the mean clock arrival at

@@ -52,6 +52,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "port buffers kept: $kept_buffers"
+puts "outputs given a buffer of their own: [buffer_shared_outputs]"
 
 #------------------------------------------------------------------------------
 # Trunk points from the floorplan
