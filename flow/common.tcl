@@ -13,6 +13,7 @@ proc env_or {name default} {
 }
 
 set flow_dir      [file dirname [file normalize [info script]]]
+source [file join $flow_dir .. tools layout_hooks.tcl]
 set build_root    [env_or LAYOUT_BUILD build]
 set thread_count  [env_or THREADS 4]
 
@@ -164,9 +165,11 @@ proc set_cell_limits {} {
 # port repair keep to full buffers.
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
-proc repair_hold {args} {
+# With "unpadded", ends that meet the margin get no further delay.
+proc repair_hold {{padding padded}} {
+  set options [expr {$padding eq "unpadded" ? $::hold_repair_unpadded : {}}]
   unset_dont_use [get_lib_cells $::delay_cells]
-  repair_timing -hold -hold_margin $::hold_margin {*}$args
+  repair_timing -hold -hold_margin $::hold_margin {*}$options
   set_dont_use [get_lib_cells $::delay_cells]
 }
 

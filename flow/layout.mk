@@ -5,7 +5,7 @@
 TILE_SDC := constraints/$(TILE).func.sdc
 TOP_SDC  := constraints/$(TOP).func.sdc
 
-LAYOUT_COMMON := flow/common.tcl
+LAYOUT_COMMON := flow/common.tcl tools/layout_hooks.tcl
 LAYOUT_ENV     = LAYOUT_BUILD=$(BUILD_DIR) THREADS=$(THREADS)
 IMAGE_DIR     ?= doc/images
 

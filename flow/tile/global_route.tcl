@@ -40,7 +40,7 @@ repair_timing -setup
 # stage repairs hold again on extracted wires. Padding on global routes had
 # put 336 cells behind 23 ends that missed the margin.
 if {$pre_route_hold} {
-  repair_hold -hold_missed_only
+  repair_hold unpadded
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report

@@ -39,7 +39,7 @@ repair_timing -setup
 # repairs hold again on extracted wires, and padding on global routes had
 # put two or three more buffers behind half the enqueue registers, which
 # met the margin by 20 ps at the time.
-repair_hold -hold_missed_only
+repair_hold unpadded
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 puts "overflow: [expr {[file exists $congestion_report] ? "gcells over capacity, see $congestion_report" : "none"}]"
