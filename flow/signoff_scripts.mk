@@ -1,5 +1,5 @@
 # =============================================================================
-# signoff_scripts.mk  Flat timing and clock checks of both levels
+# signoff_scripts.mk  Flat timing, clock checks and worst paths of both levels
 # =============================================================================
 
 FLAT_DIR     := $(BUILD_DIR)/flat
@@ -80,3 +80,36 @@ clock-hierarchy-bad: flat-netlists
 	fi; \
 	grep -E '^(FAIL|clock hierarchy)' $(FLAT_DIR)/cases/skew_target.log; \
 	grep -q 'skew over 10 ps' $(FLAT_DIR)/cases/skew_target.log && echo "clock check refused a skew target of 10 ps"
+
+# -----------------------------------------------------------------------------
+# Worst setup and hold paths of both levels
+# -----------------------------------------------------------------------------
+# The sign-off reports are read but never made here, so that an excerpt of
+# a finished run does not start the layout or sign-off stages behind it.
+WORST_PATHS_DIR  := $(BUILD_DIR)/reports
+WORST_PATHS_CASE := $(WORST_PATHS_DIR)/cases/worst_paths
+
+.PHONY: worst-paths worst-paths-bad
+
+# $(call worst_paths,LEVEL,RUN,OUT)
+worst_paths = python3 scripts/worst_paths.py --level $(1) --run $(2) --out $(3)
+
+worst-paths:
+	@mkdir -p $(WORST_PATHS_DIR)
+	@for level in $(TILE) $(TOP); do \
+	  $(call worst_paths,$$level,$(BUILD_DIR)/signoff/$$level,$(WORST_PATHS_DIR)/worst_paths_$$level.rst) || exit 1; \
+	done
+
+# The tile's functional hold report, with the slack line of its first path
+# removed, must be refused
+worst-paths-bad:
+	@rm -rf $(WORST_PATHS_CASE) && mkdir -p $(WORST_PATHS_CASE)/timing/func/SS $(WORST_PATHS_CASE)/timing/func/FF
+	@cp $(BUILD_DIR)/signoff/$(TILE)/timing/func/SS/setup.rpt $(WORST_PATHS_CASE)/timing/func/SS/
+	@python3 tests/cases/worst_paths_bad/drop_slack.py $(BUILD_DIR)/signoff/$(TILE)/timing/func/FF/hold.rpt \
+	  $(WORST_PATHS_CASE)/timing/func/FF/hold.rpt
+	@if $(call worst_paths,$(TILE),$(WORST_PATHS_CASE),$(WORST_PATHS_CASE)/worst_paths.rst) > $(WORST_PATHS_CASE)/worst_paths_bad.log 2>&1; then \
+	  echo "worst paths passed a path without a slack line"; exit 1; \
+	fi; \
+	cat $(WORST_PATHS_CASE)/worst_paths_bad.log; \
+	grep -q '^worst paths $(TILE): FAIL .*func/FF/hold.rpt:[0-9]*: path .* has no slack line' $(WORST_PATHS_CASE)/worst_paths_bad.log && \
+	  echo "worst paths refused a path without a slack line"
