@@ -26,7 +26,12 @@ set snapshot [cell_snapshot]
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_hold
+
+# Ends that meet the hold margin get no padding. Each port register needs
+# about 49 ps of delay cells against its budget, and padding on top of that
+# had added two more cells to each, 767 in all, for 4.7 ps of hold slack at
+# sign-off beyond the margin.
+repair_hold unpadded
 detailed_placement
 set changed_nets [unroute_changed_nets $snapshot]
 global_route -end_incremental
