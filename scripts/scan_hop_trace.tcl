@@ -20,7 +20,8 @@ set block [ord::get_db_block]
 #------------------------------------------------------------------------------
 # Chains
 #------------------------------------------------------------------------------
-# A hop runs from a flop's QN through any buffers to the next flop's SI.
+# A hop runs from a flop's QN through any buffers or inverters to the next
+# flop's SI.
 proc hop_loads {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -31,7 +32,7 @@ proc hop_loads {net} {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend found [list $inst {}]
-    } elseif {[regexp {^(BUF|HB)} $master]} {
+    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
       foreach next [hop_loads [[$inst findITerm Y] getNet]] {
         lassign $next flop buffers
         lappend found [list $flop [linsert $buffers 0 $inst]]
