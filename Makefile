@@ -209,7 +209,7 @@ ci-gate: $(LAYOUT_CI)
 # -----------------------------------------------------------------------------
 # The tile is signed off first, because the block's run reads the tile's
 # report. The project's own scripts follow the command.
-OWN_CHECKS ?= floorplan-check slvt route-gate scan-shift xcheck flat-timing clock-hierarchy ir-maps
+OWN_CHECKS ?= floorplan-check slvt route-gate scan-shift xcheck flat-timing clock-hierarchy ir-maps worst-paths
 
 # SIGNOFF_FLAGS=--release applies the release bars, under which nothing may
 # stand open
