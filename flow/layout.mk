@@ -220,16 +220,16 @@ pictures: $(IMAGE_DIR)/$(TILE).png $(IMAGE_DIR)/$(TOP).png
 # Hold timing of the tile's scan hops
 # -----------------------------------------------------------------------------
 # One row a hop at the fast corner on the routed tile, for the run records.
-# TRACE_SPEF may name the sign-off's own extraction instead of the flow's.
-TRACE_SPEF ?= $(TILE_DIR)/final.spef
-TRACE_OUT  ?= $(TILE_DIR)/reports/scan_hops
+# HOP_TRACE_SPEF may name the sign-off's own extraction instead of the flow's.
+HOP_TRACE_SPEF ?= $(TILE_DIR)/final.spef
+HOP_TRACE_OUT  ?= $(TILE_DIR)/reports/scan_hops
 
 .PHONY: scan-hop-trace
-scan-hop-trace: $(TILE_DIR)/final.odb $(TRACE_SPEF)
-	@mkdir -p $(TRACE_OUT)
-	$(LAYOUT_ENV) TRACE_SPEF=$(TRACE_SPEF) TRACE_OUT=$(TRACE_OUT) $(PNR) scripts/scan_hop_trace.tcl \
-	  > $(TRACE_OUT)/trace.log 2>&1 || { tail -20 $(TRACE_OUT)/trace.log; exit 1; }
-	@grep -h '^scan hops' $(TRACE_OUT)/trace.log
+scan-hop-trace: $(TILE_DIR)/final.odb $(HOP_TRACE_SPEF)
+	@mkdir -p $(HOP_TRACE_OUT)
+	$(LAYOUT_ENV) TRACE_SPEF=$(HOP_TRACE_SPEF) TRACE_OUT=$(HOP_TRACE_OUT) $(PNR) scripts/scan_hop_trace.tcl \
+	  > $(HOP_TRACE_OUT)/trace.log 2>&1 || { tail -20 $(HOP_TRACE_OUT)/trace.log; exit 1; }
+	@grep -h '^scan hops' $(HOP_TRACE_OUT)/trace.log
 
 # -----------------------------------------------------------------------------
 # Floorplan and scan check
