@@ -6,7 +6,10 @@ Design Review Results
 =======
 
 The plan of the egress scheduler was reviewed against its requirements before
-design work, and again later from the plan and requirements alone. Each
+design work, and again later from the plan and requirements alone. The change
+of the tile's scan chain order behind its clock tree, and the delay cells
+that hold repair takes since release 1.1, were reviewed in the same way
+against the requirements (R18 to R21). Each
 finding below gives the failing case, its severity, the fix taken into the
 specification, and the test or run that covers it. Test names are runs of the
 tile bench (``tb/sched_tile_tb.sv``) or of the block bench
@@ -171,3 +174,38 @@ The findings and their coverage are listed below.
        and the tile column pitch is a multiple of the M7 strap pitch.
      - The tile's own static IR analysis in its whole sign-off run, fed at
        those pins (run 006).
+   * - R18
+     - Stitched again by clock gate, a chain visits a select stage's gate,
+       whose flops span the tile's height, as one part, so the next part
+       starts again at the south edge. A first trial had 199 hops over
+       20 um, the longest 79.6 um, and 22% more scan wire.
+     - minor
+     - A gate's part that spans more than 20 um is cut into bands of 20 um,
+       and the leaves of a part are visited nearest first. The scan wire is
+       back to that of the location order, and most hops over 20 um join
+       two leaves of one clock gate.
+     - The tile's clock tree stage log (hops over 20 um, longest hop),
+       run 010.
+   * - R19
+     - The delay cells were freed for every repair, so slew and port repair
+       placed 488 of them in the tile as port buffers, repeaters and the
+       scan enable's root.
+     - minor
+     - Hold repair alone may take the delay cells. The hold cells of a
+       routed level are counted together with the delay cells that hold
+       repair sized in place.
+     - Post-route repair log of each level (hold cells), run 010.
+   * - R20
+     - CI traced the chains only in the placed tile, which no longer holds
+       their final order, and equivalence holds ``scan_en`` low, so a flop
+       dropped or doubled by the second stitch would pass CI.
+     - minor
+     - CI traces and shifts every chain of both routed netlists.
+     - ``make ci-scan``; ``make scan-shift-bad``.
+   * - R21
+     - The specification stated that chains are stitched by location after
+       global placement, which no longer holds in the tile.
+     - minor
+     - Section 13 of the specification states the second stitch and its
+       reason.
+     - Run 010.

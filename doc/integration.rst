@@ -180,8 +180,13 @@ Ring             ``scan_in[75]``, ``scan_out[75]``       59              ``ring_
 
 ASAP7's scan flops have only QN, so the chains invert from flop to flop. A
 pattern generator reads the chain order and polarity from the routed
-netlist. In functional mode ``scan_en`` must be held low, and the scan ports
-are static.
+netlists of the hand-off (``sched_tile.v``, ``egress_sched.v``), which are
+the only source of the order. Since release 1.1 the tile's chains are
+stitched again behind its clock tree, leaf by leaf and clock gate by clock
+gate, so their order is not that of release 1.0, nor one that follows the
+flops' places. The ports, chain count, lengths and polarity are unchanged.
+In functional mode ``scan_en`` must be held low, and the scan ports are
+static.
 
 9 Bumps and Power
 =================

@@ -591,3 +591,13 @@ Each tile has SCAN_CHAINS chains of at most 1,200 flops. The top has its own
 chains for ``clk`` registers and one for ``ring_clk`` registers, so that no
 chain crosses a clock domain. The scan ports are declared in the RTL and lie
 on the south edge.
+
+A scan hop joins one flop's QN straight to the next flop's SI, so its hold
+rests on the clock skew between the two flops. With chains stitched by
+location, that skew reached 27 ps at FF between leaves of the tile's tree, and
+one hop in three needed a hold buffer (run 010). The tile's chains are
+therefore stitched again once its clock tree is built, with the same count,
+lengths and ports. Flops are cut into chains by the x position of their leaf,
+and each chain visits the flops of one clock gate together, leaf by leaf. Only
+the hops between clock gates, about one in twenty, rest on the tree's skew and
+may take a delay cell.
