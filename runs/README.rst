@@ -175,3 +175,23 @@ placement on.
      - none
      - 0
      - 2,773.9
+   * - `010 <010-hold-recovery.rst>`__
+     - tile
+     - 3db23ed to 66c1543
+     - post-route repair, slack and clock checks
+     - +40.0
+     - 0
+     - +12.1 (fast)
+     - none
+     - 0
+     - 6,397.1
+   * - `010 <010-hold-recovery.rst>`__
+     - top
+     - 3db23ed to 66c1543
+     - post-route repair, slack and clock checks
+     - +63.1
+     - 0
+     - +6.5 (fast)
+     - none
+     - 0
+     - 2,520.3
