@@ -29,6 +29,12 @@ LIMIT_LINES = ("max_delay", "min_delay")
 CHECK_LINES = ("library setup time", "library hold time", "library recovery time", "library removal time")
 
 
+# A value that rounds to zero is printed without a sign
+def picoseconds(value):
+    text = f"{value:.1f}"
+    return "0.0" if text == "-0.0" else text
+
+
 class ReportError(Exception):
     pass
 
@@ -315,7 +321,7 @@ def mode_tables(level, mode, run, count):
         header = ["Startpoint", "Endpoint", "Slack (ps)", "Launch clock (ps)", "Data path (ps)",
                   "Capture clock (ps)", "CRPR (ps)", f"{check.capitalize()} time (ps)", "Cells on the data path"]
         table = [[names[row["start"]], names[row["end_pin"]]]
-                 + [f"{row[key]:.1f}" for key in ("slack", "launch", "data", "capture", "pessimism", "check")]
+                 + [picoseconds(row[key]) for key in ("slack", "launch", "data", "capture", "pessimism", "check")]
                  + [str(row["cells"])] for row in rows]
         lines += [sentence(level, mode, check, corner, rows), ""]
         lines += rst_table(header, table, [False, False] + [True] * 7) + [""]
