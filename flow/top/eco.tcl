@@ -29,8 +29,8 @@ repair_timing -setup
 
 # Ends that meet the hold margin get no padding. Each port register needs
 # about 49 ps of delay cells against its budget, and padding on top of that
-# had added two more cells to each, 767 in all, for 4.7 ps of hold slack at
-# sign-off beyond the margin.
+# had added 767 delay cells on 560 ends that already met the margin, for
+# 4.7 ps of hold slack at sign-off beyond it.
 repair_hold unpadded
 detailed_placement
 set changed_nets [unroute_changed_nets $snapshot]
