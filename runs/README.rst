@@ -184,11 +184,31 @@ placement on.
      - +12.1 (fast)
      - none
      - 0
-     - 6,397.1
+     - 6,397.0
    * - `010 <010-hold-recovery.rst>`__
      - top
      - 3db23ed to 66c1543
      - post-route repair, slack and clock checks
+     - +63.1
+     - 0
+     - +6.5 (fast)
+     - none
+     - 0
+     - 2,520.3
+   * - `011 <011-release-signoff.rst>`__
+     - tile
+     - 9f139c4
+     - whole sign-off, release bars, PASS
+     - +40.0
+     - 0
+     - +12.1 (fast)
+     - none
+     - 0
+     - 6,397.0
+   * - `011 <011-release-signoff.rst>`__
+     - top
+     - 9f139c4
+     - whole sign-off, release bars, PASS
      - +63.1
      - 0
      - +6.5 (fast)
