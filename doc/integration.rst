@@ -10,7 +10,7 @@ the hardened tile ``sched_tile`` in a 4 x 2 array and the shared logic around
 them, and it is delivered as one hard block in ASAP7 for a core clock of
 1.2 GHz. The outline, pin sides and tile arrangement below are fixed from the
 RTL freeze on. Figures in these notes come from the design's sign-off run,
-run 009 (commit b38dc6b, release 1.0), unless another run is named.
+run 011 (commit 9f139c4, release 1.1), unless another run is named.
 
 2 Outlines
 ==========
@@ -100,9 +100,9 @@ netlists with every tile's SPEF (``make clock-hierarchy``).
 ======  =====  =====  ========  ====
 Corner  Least  Mean   Greatest  Skew
 ======  =====  =====  ========  ====
-SS      477.8  491.9  509.6     31.8
-TT      361.4  373.2  389.7     28.3
-FF      295.7  306.3  322.3     26.6
+SS      475.4  487.8  505.6     30.3
+TT      359.4  369.8  386.7     27.3
+FF      293.9  303.5  319.7     25.8
 ======  =====  =====  ========  ====
 
 The specification allows at most 650 ps of insertion and 120 ps of skew at
@@ -115,8 +115,7 @@ same figures.
 
 The port budgets are those of section 9.1 of the specification and are given
 again below. Each counts from the mean clock arrival at the block's
-registers, which for ``clk`` is the mean of section 5.2. The worst slack of
-each group inside the block is given at SS in functional mode.
+registers, which for ``clk`` is the mean of section 5.2.
 
 =============================  ========================  =====================
 Ports                          Budget at the port        Clock
@@ -206,41 +205,39 @@ the routed netlist without cell delays, so glitch power is left out.
 ============  =======  ===============  =====================  =====
 Level         Power    Annotated pins   Worst static drop      Limit
 ============  =======  ===============  =====================  =====
-sched_tile    8.86 mW  100% of 174,477  0.261% (1.82 mV, VDD)  0.6%
-egress_sched  85.1 mW  100% of 64,158   0.668% (4.67 mV, VSS)  1.8%
+sched_tile    8.76 mW  100% of 169,185  0.231% (1.62 mV, VDD)  0.6%
+egress_sched  83.6 mW  100% of 58,156   0.655% (4.58 mV, VSS)  1.8%
 ============  =======  ===============  =====================  =====
 
 The block's figure includes the eight tiles at the power of their own run.
 The tile is fed at its M6 pin shapes and the block at the bump pads, so the
-two drops add. Their sum is 0.928% at the measured power, and
-1.16% at 1.25 times that power, against the specification's 3%.
+two drops add. Their sum is 0.886% at the measured power, and
+1.11% at 1.25 times that power, against the specification's 3%.
 
 The maps below show the drop of each net, tile first, from the voltage tables
-of run 009 at TT. ``make ir-maps`` draws each map about 800 pixels wide, with
-a colour scale in mV and a title that gives the level, net, corner, power and
-worst drop. The maps of this release carry only a bare colour bar, from no
-drop (blue) to the worst drop of each map (red), and they are redrawn in the
-new form from the next sign-off run.
+of run 011 at TT. ``make ir-maps`` draws each map 800 pixels wide, with a
+colour scale in mV and a title that gives the level, net, corner, power and
+worst drop, and marks the worst pin with a cross.
 
 .. figure:: images/ir_sched_tile_VDD.png
    :width: 640
 
-   sched_tile, VDD, TT, 8.86 mW, run 009. Worst drop 1.82 mV.
+   sched_tile, VDD, TT, 8.76 mW, run 011. Worst drop 1.62 mV.
 
 .. figure:: images/ir_sched_tile_VSS.png
    :width: 640
 
-   sched_tile, VSS, TT, 8.86 mW, run 009. Worst rise 1.70 mV.
+   sched_tile, VSS, TT, 8.76 mW, run 011. Worst rise 1.58 mV.
 
 .. figure:: images/ir_egress_sched_VDD.png
    :width: 640
 
-   egress_sched, VDD, TT, 85.1 mW with the tiles, run 009. Worst drop 3.60 mV.
+   egress_sched, VDD, TT, 83.6 mW with the tiles, run 011. Worst drop 4.04 mV.
 
 .. figure:: images/ir_egress_sched_VSS.png
    :width: 640
 
-   egress_sched, VSS, TT, 85.1 mW with the tiles, run 009. Worst rise 4.67 mV.
+   egress_sched, VSS, TT, 83.6 mW with the tiles, run 011. Worst rise 4.58 mV.
 
 10 Views
 ========
@@ -312,39 +309,43 @@ The Liberty check compares, at each corner, the setup and hold that the
 block's views give at every input with the routed block's own timing of the
 same path, and the clock-to-output delay of every output. A difference passes
 within the larger of 2 ps and 1% of the arc. The largest difference of each
-port group is given below, in ps, view less routed block.
+port group is given below, in ps, view less routed block. The views time
+every input's setup with all outputs at their largest load, so each output
+whose net also feeds cells inside the block has a buffer of its own beside
+its pin (16 outputs, run 010).
 
 =======  ==========  =====  ====  ===========  ============
 Corner   Ports       Setup  Hold  Late output  Early output
 =======  ==========  =====  ====  ===========  ============
-slow     enqueue     0.01   0.01  0.57         1.25
-slow     credit      4.03   0.20  2.28         3.09
-slow     dequeue     -      -     0.58         1.12
+slow     enqueue     0.01   0.01  0.42         0.56
+slow     credit      0.00   0.00  0.37         0.57
+slow     dequeue     -      -     0.40         0.93
 slow     time stamp  0.00   0.00  -            -
-slow     ring        0.06   0.03  1.16         1.61
-slow     scan        0.01   0.01  3.18         4.21
-typical  enqueue     0.01   0.01  0.45         0.86
-typical  credit      2.23   0.13  1.42         1.93
-typical  dequeue     -      -     0.60         0.89
-typical  time stamp  0.01   0.00  -            -
-typical  ring        0.07   0.02  0.80         1.12
-typical  scan        0.01   0.01  2.56         3.43
-fast     enqueue     0.01   0.01  0.44         0.62
-fast     credit      1.61   0.12  1.09         1.50
-fast     dequeue     -      -     0.50         0.66
-fast     time stamp  0.01   0.01  -            -
-fast     ring        0.05   0.01  0.56         0.85
-fast     scan        0.01   0.01  2.11         2.72
+slow     ring        0.07   0.03  1.16         1.65
+slow     scan        0.01   0.00  4.72         5.45
+typical  enqueue     0.01   0.01  0.53         0.46
+typical  credit      0.00   0.00  0.50         0.49
+typical  dequeue     -      -     0.54         0.68
+typical  time stamp  0.00   0.00  -            -
+typical  ring        0.07   0.02  0.85         1.17
+typical  scan        0.01   0.01  3.34         4.07
+fast     enqueue     0.01   0.01  0.47         0.35
+fast     credit      0.01   0.00  0.48         0.37
+fast     dequeue     -      -     0.46         0.50
+fast     time stamp  0.01   0.00  -            -
+fast     ring        0.03   0.02  0.61         0.88
+fast     scan        0.00   0.00  3.07         3.77
 =======  ==========  =====  ====  ===========  ============
 
 11 Open Items
 =============
 
-- The Liberty check fails on six setup arcs of ``deq_credit``, five at SS (2.9 to 4.0 ps over the
-  view's arc, against tolerances of 2.0 to 2.4 ps) and one at TT (2.2 ps). The view errs on the safe side
-  there, and the miss is listed in ``signoff/pending``.
-- The sign-off's DRC runs on sampled windows (36 of 100 at the tile, 225 of 1,125 at the block), and ASAP7 has no
-  LVS deck that extracts devices.
+- The sign-off's DRC runs on sampled windows (36 of 100 at the tile, 225 of
+  1,125 at the block), and ASAP7 has no LVS deck that extracts devices.
+- The block's hold is repaired to 6 ps past the uncertainty with no further
+  padding, so its worst hold slack at FF is +6.5 ps, against +10.4 ps in
+  release 1.0. The chip top's own uncertainty and margin on the block's
+  ports come on top of the views' arcs.
 - The tile's Liberty views are checked only through the block's sign-off,
   which times the tiles by them.
 - One set of RC rules serves every corner.

@@ -529,14 +529,14 @@ centred at x = 25 + 50i um and y = 25 + 50j um from the block's lower left
 corner, VDD where i + j is even and VSS where it is odd, and lands on M9 with a
 20 um pad.
 
-=========  =====================  ============================================================
-Level      Layers                 Use
-=========  =====================  ============================================================
+=========  ==========================  ============================================================
+Level      Layers                      Use
+=========  ==========================  ============================================================
 Top        M9 vertical, M8 horizontal  Power only, straps under the bump rows and columns
-Top        M7 vertical            Signals, and power straps that drop onto the tiles' M6 pins
-Top        M1, M2, M5, M6         Rails and straps of the top's own cells
-Tile       M1, M2, M5, M6         Rails, M5 vertical and M6 horizontal straps
-=========  =====================  ============================================================
+Top        M7 vertical                 Signals, and power straps that drop onto the tiles' M6 pins
+Top        M1, M2, M5, M6              Rails and straps of the top's own cells
+Tile       M1, M2, M5, M6              Rails, M5 vertical and M6 horizontal straps
+=========  ==========================  ============================================================
 
 Static drop is linear in current, so 3% at 1.25 times the peak workload's
 power is 2.4% at the measured power. The drops of the two levels add, and the
