@@ -10,7 +10,7 @@ egress_sched,exceptions,30
 egress_sched,hold_slack_ns,0.006453
 egress_sched,max_delays_ns,0.833
 egress_sched,period_ns,0.833
-egress_sched,power_mw,85.0939
+egress_sched,power_mw,83.5658
 egress_sched,setup_slack_ns,0.063062
 egress_sched,synth_cells,7697
 egress_sched,timed_endpoints,13678
