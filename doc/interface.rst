@@ -165,11 +165,21 @@ Address  Name            Access  Function
 0x3      DEQ_COUNT       RW      Tags extracted, wraps at 2^16; a write loads it
 0x4      SCRATCH         RW      No function
 0x5      ENTRIES         RO      The tile's ENTRIES
+0x6      ERRORS          RW1C    Bit 0 CREDIT_OVERFLOW: a credit was dropped at a count of 63.
+                                 A write with bit 0 at 1 clears it. Bits 15:1 read zero
 =======  ==============  ======  ==============================================================
 
-Every register resets to zero, ENTRIES aside. A write to ENQ_COUNT or
-DEQ_COUNT in a cycle in which the count would also step loads the written
-value, and that step is lost.
+Every register resets to zero on the core reset, ENTRIES aside. A ring reset
+alone changes no tile register. A write to ENQ_COUNT or DEQ_COUNT in a cycle in
+which the count would also step loads the written value, and that step is
+lost.
+
+ERRORS is held from release 1.2 on. In release 1.1 address 0x6 is unlisted. A
+credit in the tile's credit input register in a cycle in which the count is 63
+and no tag is extracted is an overflow: the credit is dropped and
+CREDIT_OVERFLOW is set from the next cycle. It stays set until a ring write to
+ERRORS with bit 0 at 1 executes in a cycle without an overflow. A write with
+bit 0 at 0 leaves it.
 
 5 Requests That Meet
 ====================
@@ -197,9 +207,24 @@ Ring access to a tile in reset               Not executed: the core-ready level 
                                              are in reset, and every such access gets status 10.
 Ring access while one is in flight           The new access gets status 10. The one in flight completes.
 Ring write and counter step on one register  The write wins.
+Credit at a count of 63, no extraction       The credit is dropped and the count stays 63.
+                                             CREDIT_OVERFLOW reads 1 from the next cycle.
+Credit at a count of 63 with an extraction   The count stays 63. This is no overflow, and
+                                             CREDIT_OVERFLOW is unchanged.
+Overflow and clearing write in one cycle     CREDIT_OVERFLOW stays set, so that no overflow is lost.
+Read of ERRORS in the cycle of an overflow   The reply holds the value before the overflow.
+                                             CREDIT_OVERFLOW reads 1 from the next cycle.
+Core reset alone                             ERRORS is cleared with every other tile register.
+Ring reset alone                             ERRORS keeps its value. The tiles are not reset.
+Clearing write that a reset ends             The access gets no executed reply, but the write may have
+                                             executed before the reset. A repeated write can then clear
+                                             an overflow that came later, so ERRORS is read first.
 Access in the first cycle after ``rst_n``    The first cycle with ``enq_ready`` or ``deq_credit_ready``
                                              high takes its transfer. Ring accesses are executed from
-                                             the ring cycle in which the core-ready level is seen high.
-Access in the first cycle after              A word in the ring cycle that ends with the third rising
-``ring_rst_n``                               edge of ``ring_clk`` after the reset rises is taken.
+                                             the ring cycle in which the core-ready level is seen high,
+                                             and a read of ERRORS then returns zero.
+Access in first cycle after ``ring_rst_n``   A word in the ring cycle that ends with the third rising
+                                             edge of ``ring_clk`` after the reset rises is taken.
+                                             A read of ERRORS then returns the value that it held
+                                             before the reset.
 ===========================================  ===========================================================

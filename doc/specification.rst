@@ -162,6 +162,15 @@ zero does not allow an extraction in that same cycle. The count saturates at
 63: egress must not hold more than 63 credits of one port outstanding, and a
 credit beyond that is ignored.
 
+From release 1.2 on, a credit that is ignored at 63 sets CREDIT_OVERFLOW in
+the tile's ERRORS register (doc/interface.rst, section 4), so that a
+disagreement between egress and the tile on the credits can be seen. A credit
+at 63 in a cycle with an extraction leaves the count at 63 and is no overflow.
+The flag is set in the cycle after the overflow and stays set until a ring
+write with bit 0 at 1 clears it. An overflow in the cycle of such a write
+wins, so that no overflow is lost. Only the core reset clears it. The register
+came as an engineering change on the routed tile of release 1.1 (section 14).
+
 After reset the count is zero. ``deq_credit_ready`` is low from the third
 rising edge of ``clk`` after ``rst_n`` falls until the tiles can count
 credits. Egress must send no credit while it is low, and at each rise it
@@ -420,9 +429,12 @@ A core reset alone leaves the ring side running. Accesses are answered "not
 executed" while the core is not ready. An access in flight when the core reset
 comes is answered "not executed" once the ring side sees the core-ready level
 fall, or, if the reset was too short to be seen, it is executed after the
-reset ends, since the request is still high. Every ring register can be
-written twice without harm and no read has a side effect, so either outcome is
-safe. The ring-visible tile registers return to their reset values.
+reset ends, since the request is still high. No read has a side effect, and
+every ring register but ERRORS can be written twice without harm, so either
+outcome is safe. The ring-visible tile registers return to their reset values.
+A clearing write to ERRORS that got no executed reply may still have executed,
+and its repetition can clear an overflow that came after it. Software reads
+ERRORS before it repeats such a write.
 
 7.2 Ring reset
 --------------
@@ -432,7 +444,9 @@ ignores ``ring_in`` while reset and takes the first word in the ring cycle that
 ends with the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises. An
 access in flight is ended without a reply: the request falls, the core drops
 the result, and a new access starts only once the acknowledge level has
-fallen. The core side, the tiles and all traffic are not affected.
+fallen. The core side, the tiles and all traffic are not affected, and every
+tile register, ERRORS included, keeps its value. A clearing write to ERRORS
+that was in flight may have executed, as in section 7.1.
 
 8 Clocking
 ==========
@@ -601,3 +615,34 @@ lengths and ports. Flops are cut into chains by the x position of their leaf,
 and each chain visits the flops of one clock gate together, leaf by leaf. Only
 the hops between clock gates, about one in twenty, rest on the tree's skew and
 may take a delay cell.
+
+14 Engineering Change
+=====================
+
+Release 1.2 adds the tile register ERRORS (section 4.1) to the frozen layout of
+release 1.1. The RTL, benches, models and layout scripts of release 1.1 stay as
+they are, so that ``make`` still rebuilds its databases. The change is a patch
+in ``eco/``, which the build applies to a copy of the sources, and a scripted
+stage on the routed tile.
+
+The patch adds one flop, ``u_ring_node.credit_overflow``, and changes the
+next-state function of one other, ``u_ring_node.ring_out_data[0]``, whose read
+multiplexer takes the flag at address 0x6. These two registers are named in
+``eco/changed_registers.txt``. The patched RTL is synthesized with the
+release's script and settings, and the fan-in cones of the two registers are
+traced in that netlist back to register outputs. The cones are copied into the
+routed tile under new names, with their inputs joined to the routed registers
+of the same names, and gates that drive nothing afterwards are removed. The new
+cells are placed in free rows with every other cell locked.
+
+The new flop is an SDFH scan flop on a leaf of the free-running ``clk`` tree,
+like the ring node's other registers. It goes into a shortest chain, in front
+of the flop on its own leaf whose hop it lengthens least, so the chains hold
+1,112 and 1,113 flops with unchanged ports. Hold is checked at the touched
+ends alone, and a touched end that misses the 6 ps margin takes a delay cell.
+Only the touched nets are routed again, and the power grid is not changed.
+
+The block takes the routed block of release 1.1 unchanged, with the views and
+GDS of the changed tile. Both levels have sign-off configurations of their own
+(``signoff/sched_tile_eco.toml`` and ``signoff/egress_sched_eco.toml``), which
+compare the result with the routed layouts of release 1.1.
