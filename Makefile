@@ -32,6 +32,7 @@ include tools/tools.mk
 -include flow/gate.mk
 -include flow/signoff_scripts.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -192,8 +193,13 @@ tools-check:
 	@$(tool_versions)
 
 # The tile's chains are stitched again behind its clock tree, so CI traces
-# and shifts the chains of the routed netlists too
-ci: bench synth equiv-final $(LAYOUT_CI) slvt early ci-gate ci-scan
+# and shifts the chains of the routed netlists too. The change of release 1.2
+# runs on the tile that CI routed.
+ci: bench synth equiv-final $(LAYOUT_CI) slvt early ci-gate ci-scan ci-eco
+
+.PHONY: ci-eco
+ci-eco: $(LAYOUT_CI)
+	$(MAKE) eco-bench eco-equiv eco-grid
 
 .PHONY: ci-scan
 ci-scan: $(LAYOUT_CI)
@@ -207,9 +213,11 @@ ci-gate: $(LAYOUT_CI)
 # -----------------------------------------------------------------------------
 # Whole sign-off and hand-off
 # -----------------------------------------------------------------------------
-# The tile is signed off first, because the block's run reads the tile's
-# report. The project's own scripts follow the command.
-OWN_CHECKS ?= floorplan-check slvt route-gate scan-shift xcheck flat-timing clock-hierarchy ir-maps worst-paths
+# Release 1.1 is rebuilt and signed off first, the tile before the block,
+# because the block's run reads the tile's report. The changed levels of
+# release 1.2 follow (flow/eco.mk), and the project's own scripts run on
+# them, the floorplan check aside, which reads the placed levels of 1.1.
+OWN_CHECKS ?= floorplan-check eco-own-checks
 
 # SIGNOFF_FLAGS=--release applies the release bars, under which nothing may
 # stand open
@@ -219,7 +227,7 @@ SIGNOFF_FLAGS ?=
 clock_line = @echo "$(1) $(2): $$(date -u '+%F %T') UTC"
 
 .PHONY: signoff signoff-tile signoff-top own-checks handoff
-signoff: signoff-top own-checks
+signoff: signoff-eco-top own-checks
 signoff-tile: layout-tile
 	$(call clock_line,signoff $(TILE),start)
 	signoff run signoff/$(TILE).toml $(SIGNOFF_FLAGS) -j $(THREADS)
@@ -228,7 +236,7 @@ signoff-top: signoff-tile layout-top
 	$(call clock_line,signoff $(TOP),start)
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) -j $(THREADS)
 	$(call clock_line,signoff $(TOP),end)
-own-checks: signoff-top
+own-checks: signoff-eco-top
 	$(call clock_line,own checks,start)
 	$(MAKE) $(OWN_CHECKS)
 	$(call clock_line,own checks,end)
@@ -279,20 +287,20 @@ ir-maps-bad: $(PLOT_ENV)/ready
 	  test ! -e $(IR_MAPS_WORK)/ir_$(TILE)_VDD.png && \
 	  echo "ir maps refused the VDD table with a row that has no voltage"
 
-# Views for the chip top, each level in a folder of its own
+# Views for the chip top, each level in a folder of its own. They come from
+# the changed levels of release 1.2, which are the design that ships.
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 
-handoff: layout
+handoff: eco
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)/$(TILE) $(HANDOFF_DIR)/$(TOP)
-	for kind in gds v spef; do cp $(TILE_DIR)/final.$$kind $(HANDOFF_DIR)/$(TILE)/$(TILE).$$kind; done
-	cp $(TILE_DIR)/$(TILE).lef $(HANDOFF_DIR)/$(TILE)/
-	for corner in slow typical fast; do cp $(TILE_DIR)/$(TILE)_final_$$corner.lib $(HANDOFF_DIR)/$(TILE)/$(TILE)_$$corner.lib; done
-	for kind in gds v spef; do cp $(TOP_DIR)/final.$$kind $(HANDOFF_DIR)/$(TOP)/$(TOP).$$kind; done
-	cp $(TOP_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)/
-	for corner in slow typical fast; do cp $(TOP_DIR)/$(TOP)_$$corner.lib $(HANDOFF_DIR)/$(TOP)/; done
-	$(MAKE) handoff-sdc
-	$(MAKE) handoff-ir
+	for kind in gds v spef; do cp $(ECO_TILE_DIR)/final.$$kind $(HANDOFF_DIR)/$(TILE)/$(TILE).$$kind; done
+	cp $(ECO_TILE_DIR)/$(TILE).lef $(HANDOFF_DIR)/$(TILE)/
+	for corner in slow typical fast; do cp $(ECO_TILE_DIR)/$(TILE)_final_$$corner.lib $(HANDOFF_DIR)/$(TILE)/$(TILE)_$$corner.lib; done
+	for kind in gds v spef; do cp $(ECO_TOP_DIR)/final.$$kind $(HANDOFF_DIR)/$(TOP)/$(TOP).$$kind; done
+	cp $(ECO_TOP_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)/
+	for corner in slow typical fast; do cp $(ECO_TOP_DIR)/$(TOP)_$$corner.lib $(HANDOFF_DIR)/$(TOP)/; done
+	$(MAKE) handoff-sdc handoff-ir $(ECO_CHECK_ARGS) HANDOFF_DIR=$(HANDOFF_DIR)
 	@ls -l $(HANDOFF_DIR)/*
 
 # -----------------------------------------------------------------------------

@@ -1,0 +1,177 @@
+# =============================================================================
+# eco.mk  Functional change on the routed layouts of release 1.1
+# =============================================================================
+
+ECO_DIR       := $(BUILD_DIR)/eco
+ECO_SRC       := $(ECO_DIR)/src
+ECO_PATCH     := eco/credit_overflow.patch
+ECO_REGISTERS := eco/changed_registers.txt
+ECO_TILE_DIR  := $(ECO_DIR)/$(TILE)
+ECO_TOP_DIR   := $(ECO_DIR)/$(TOP)
+ECO_TILE_LIST := $(ECO_SRC)/rtl/$(TILE).f
+ECO_TOP_LIST  := $(ECO_SRC)/rtl/$(TOP).f
+ECO_SIGNOFF   := $(ECO_DIR)/signoff
+
+# The stages of the change read the layouts of release 1.1 under LAYOUT_BUILD
+ECO_ENV = LAYOUT_BUILD=$(ECO_DIR)
+
+# -----------------------------------------------------------------------------
+# Patched sources
+# -----------------------------------------------------------------------------
+# rtl/, model/ and tb/ are copied and patched in the build folder, never in
+# the checkout. The file lists name the copies.
+ECO_SOURCES = $(ECO_PATCH) $(sort $(wildcard rtl/* model/* tb/*))
+
+$(ECO_DIR)/src.sum: FORCE
+	$(call write_stamp,$(ECO_SOURCES),)
+
+$(ECO_SRC)/ready: $(ECO_DIR)/src.sum
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl model tb $(ECO_SRC)/
+	@patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $(ECO_PATCH)
+	@for list in $(TILE_LIST) $(TOP_LIST); do \
+	  sed 's|^rtl/|$(ECO_SRC)/rtl/|' $$list > $(ECO_SRC)/$$list; \
+	done
+	@touch $@
+	@echo "eco sources: $(ECO_PATCH) applied in $(ECO_SRC)"
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/ready
+
+# -----------------------------------------------------------------------------
+# Synthesis of the patched RTL and its fan-in cones
+# -----------------------------------------------------------------------------
+ECO_SYNTH_COMMAND = $(call synth_command,$(TILE),$(ECO_TILE_DIR),$(ECO_TILE_LIST),constraints/$(TILE).func.sdc,$(TILE_PARAMETERS),)
+
+$(ECO_TILE_DIR)/synth.stamp: $(ECO_SRC)/ready FORCE
+	$(call write_stamp,$(ECO_DIR)/src.sum $(SYNTH_SCRIPT) constraints/$(TILE).func.sdc,$(ECO_SYNTH_COMMAND))
+
+$(ECO_TILE_DIR)/synth.v: $(ECO_TILE_DIR)/synth.stamp
+	$(ECO_SYNTH_COMMAND) > $(ECO_TILE_DIR)/synth.log 2>&1 || { tail -20 $(ECO_TILE_DIR)/synth.log; exit 1; }
+	@head -11 $(ECO_TILE_DIR)/synth.cells.rpt
+
+$(eval $(call layout_stage,$(ECO_TILE_DIR),cone,$(ECO_TILE_DIR)/cone.txt,flow/eco/cone.tcl,\
+  $(ECO_TILE_DIR)/synth.v $(ECO_REGISTERS) $(LAYOUT_COMMON) flow/eco/cone.tcl,$(ECO_ENV) ECO_REGISTERS=$(ECO_REGISTERS)))
+
+# -----------------------------------------------------------------------------
+# Tile
+# -----------------------------------------------------------------------------
+# One stage edits, places, routes and fills the routed tile of release 1.1.
+# The LEF is the release's, since ports, pins and outline are frozen.
+$(eval $(call layout_stage,$(ECO_TILE_DIR),eco,$(ECO_TILE_DIR)/final.odb,flow/eco/tile.tcl,\
+  $(TILE_DIR)/final.odb $(ECO_TILE_DIR)/cone.txt $(TILE_SDC) $(LAYOUT_COMMON) flow/eco/tile.tcl flow/eco/edit.tcl,\
+  $(ECO_ENV) ECO_START=$(TILE_DIR)/final.odb SDC=$(TILE_SDC)))
+$(eval $(call layout_stage,$(ECO_TILE_DIR),netlist,$(ECO_TILE_DIR)/final.v,flow/tile/netlist.tcl,\
+  $(ECO_TILE_DIR)/final.odb $(LAYOUT_COMMON) flow/tile/netlist.tcl,$(ECO_ENV) STAGE=final))
+$(eval $(call gds_stage,$(ECO_TILE_DIR),$(KIT_LEFS),$(KIT_GDS)))
+$(foreach corner,slow typical fast,$(eval $(call layout_stage,$(ECO_TILE_DIR),abstract_final_$(corner),\
+  $(ECO_TILE_DIR)/$(TILE)_final_$(corner).lib,flow/tile/abstract.tcl,\
+  $(ECO_TILE_DIR)/final.odb $(ECO_TILE_DIR)/final.spef $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/abstract.tcl,\
+  $(ECO_ENV) SDC=$(TILE_SDC) CORNER=$(corner) STAGE=final)))
+
+$(ECO_TILE_DIR)/final.def $(ECO_TILE_DIR)/final.spef: $(ECO_TILE_DIR)/final.odb ;
+
+$(ECO_TILE_DIR)/$(TILE).lef: $(TILE_DIR)/$(TILE).lef
+	cp $< $@
+
+ECO_TILE_FILES := $(ECO_TILE_DIR)/final.v $(ECO_TILE_DIR)/final.gds $(ECO_TILE_DIR)/$(TILE).lef \
+                  $(foreach corner,slow typical fast,$(ECO_TILE_DIR)/$(TILE)_final_$(corner).lib)
+
+# -----------------------------------------------------------------------------
+# Block
+# -----------------------------------------------------------------------------
+# The routed block of release 1.1 is taken as it is. Its GDS takes the
+# changed tile, and its views are written again on the changed tile's views.
+ECO_TOP_COPIES := final.odb final.def final.v final.spef
+ECO_TOP_REPORTS := scan_chains.txt
+
+$(ECO_TOP_DIR)/final.odb: $(TOP_DIR)/final.odb $(TOP_DIR)/final.v
+	@mkdir -p $(ECO_TOP_DIR)/reports
+	@for file in $(ECO_TOP_COPIES); do cp $(TOP_DIR)/$$file $(ECO_TOP_DIR)/$$file; done
+	@for file in $(ECO_TOP_REPORTS); do cp $(TOP_DIR)/reports/$$file $(ECO_TOP_DIR)/reports/$$file; done
+	@echo "eco block: routed block of release 1.1 taken unchanged"
+
+$(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/final.spef $(ECO_TOP_DIR)/final.v: $(ECO_TOP_DIR)/final.odb ;
+
+$(eval $(call gds_stage,$(ECO_TOP_DIR),$(KIT_LEFS) $(ECO_TILE_DIR)/$(TILE).lef,$(KIT_GDS) $(ECO_TILE_DIR)/final.gds))
+$(foreach corner,slow typical fast,$(eval $(call layout_stage,$(ECO_TOP_DIR),abstract_$(corner),$(ECO_TOP_DIR)/$(TOP)_$(corner).lib,\
+  flow/top/abstract.tcl,$(ECO_TOP_DIR)/final.odb $(ECO_TOP_DIR)/final.spef $(TOP_SDC) \
+  $(foreach view,slow typical fast,$(ECO_TILE_DIR)/$(TILE)_final_$(view).lib) $(LAYOUT_COMMON) flow/top/abstract.tcl,\
+  $(ECO_ENV) SDC=$(TOP_SDC) CORNER=$(corner))))
+
+$(ECO_TOP_DIR)/$(TOP).lef: $(ECO_TOP_DIR)/$(TOP)_slow.lib ;
+
+ECO_TOP_FILES := $(ECO_TOP_DIR)/final.gds $(foreach corner,slow typical fast,$(ECO_TOP_DIR)/$(TOP)_$(corner).lib)
+
+.PHONY: eco eco-tile eco-top
+eco-tile: $(ECO_TILE_FILES)
+eco-top: eco-tile $(ECO_TOP_FILES)
+eco: eco-top
+
+# -----------------------------------------------------------------------------
+# Equivalence of the changed tile with the patched RTL
+# -----------------------------------------------------------------------------
+$(ECO_TILE_DIR)/equiv_final/pass: $(ECO_TILE_DIR)/final.v $(call equiv_job_file,$(TILE).final)
+	$(call equiv_final_run,$(ECO_TILE_DIR),$(TILE),$(ECO_TILE_LIST),$(TILE_PARAMETERS),,$(ECO_TILE_DIR)/final.v)
+
+.PHONY: eco-equiv
+eco-equiv: $(ECO_TILE_DIR)/equiv_final/pass
+
+# -----------------------------------------------------------------------------
+# Power grid of the changed tile
+# -----------------------------------------------------------------------------
+# The supply nets' wires of the changed tile must equal those of release 1.1
+grid_compare = python3 scripts/grid_compare.py --start $(1) --final $(2)
+
+.PHONY: eco-grid eco-grid-bad
+eco-grid: $(ECO_TILE_DIR)/final.def
+	@$(call grid_compare,$(TILE_DIR)/final.def,$(ECO_TILE_DIR)/final.def)
+
+# A copy with one VDD strap moved by one grid step must be refused
+eco-grid-bad: $(ECO_TILE_DIR)/final.def
+	@mkdir -p $(ECO_DIR)/cases
+	@python3 tests/cases/grid_compare_bad/move_strap.py $(ECO_TILE_DIR)/final.def $(ECO_DIR)/cases/moved_strap.def
+	@if $(call grid_compare,$(TILE_DIR)/final.def,$(ECO_DIR)/cases/moved_strap.def) > $(ECO_DIR)/cases/grid_bad.log 2>&1; then \
+	  cat $(ECO_DIR)/cases/grid_bad.log; echo "grid compare passed a moved strap"; exit 1; \
+	fi; \
+	cat $(ECO_DIR)/cases/grid_bad.log; \
+	grep -q '^grid compare: FAIL' $(ECO_DIR)/cases/grid_bad.log && echo "grid compare refused the moved strap"
+
+# -----------------------------------------------------------------------------
+# Benches on the patched sources
+# -----------------------------------------------------------------------------
+ECO_BENCH_CHECKS ?= lock,design,bench
+
+.PHONY: eco-bench eco-bench-tile eco-bench-top
+eco-bench: eco-bench-tile eco-bench-top
+eco-bench-tile: $(ECO_SRC)/ready
+	signoff run signoff/$(TILE)_eco.toml --only $(ECO_BENCH_CHECKS) -j $(THREADS) --out $(BUILD_DIR)/signoff-bench/$(TILE)_eco
+eco-bench-top: $(ECO_SRC)/ready
+	signoff run signoff/$(TOP)_eco.toml --only $(ECO_BENCH_CHECKS) -j $(THREADS) --out $(BUILD_DIR)/signoff-bench/$(TOP)_eco
+
+# -----------------------------------------------------------------------------
+# Sign-off and own checks of the changed levels
+# -----------------------------------------------------------------------------
+# The sign-off of each changed level follows those of release 1.1, one at a
+# time. The own checks run on the changed levels, which are the design that
+# ships, with BUILD_DIR set to the change's folder.
+ECO_OWN_CHECKS ?= route-gate scan-shift xcheck flat-timing clock-hierarchy ir-maps worst-paths
+ECO_CHECK_ARGS  = BUILD_DIR=$(ECO_DIR) TILE_LIST=$(ECO_TILE_LIST) TOP_LIST=$(ECO_TOP_LIST)
+
+.PHONY: signoff-eco-tile signoff-eco-top eco-own-checks eco-slvt
+signoff-eco-tile: signoff-top eco-tile
+	$(call clock_line,signoff $(TILE)_eco,start)
+	signoff run signoff/$(TILE)_eco.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(ECO_SIGNOFF)/$(TILE)
+	$(call clock_line,signoff $(TILE)_eco,end)
+signoff-eco-top: signoff-eco-tile eco-top
+	$(call clock_line,signoff $(TOP)_eco,start)
+	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(ECO_SIGNOFF)/$(TOP)
+	$(call clock_line,signoff $(TOP)_eco,end)
+
+eco-slvt: $(ECO_TILE_DIR)/final.def $(ECO_TOP_DIR)/final.def
+	python3 scripts/slvt_share.py $(ECO_TILE_DIR)/final.def
+	python3 scripts/slvt_share.py $(ECO_TOP_DIR)/final.def
+
+eco-own-checks: $(ECO_SRC)/ready
+	$(MAKE) $(ECO_OWN_CHECKS) $(ECO_CHECK_ARGS)
+	$(MAKE) eco-slvt eco-grid
