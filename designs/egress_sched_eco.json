@@ -63,7 +63,12 @@
       "+test=long_wait",
       "+test=credit_edges",
       "+test=random,group_sweep +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=errors_ring",
+      "+test=errors_extract",
+      "+test=errors_resets",
+      "+test=errors_first_access",
+      "+test=errors_reset_write"
     ]
   },
   "spec": "doc/specification.rst",

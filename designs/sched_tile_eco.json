@@ -43,7 +43,13 @@
       "+test=reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=errors_clear",
+      "+test=errors_meet_write",
+      "+test=errors_extract",
+      "+test=errors_read",
+      "+test=errors_reset",
+      "+test=errors_after_reset"
     ]
   },
   "spec": "doc/specification.rst",
