@@ -195,11 +195,11 @@ tools-check:
 # The tile's chains are stitched again behind its clock tree, so CI traces
 # and shifts the chains of the routed netlists too. The change of release 1.2
 # runs on the tile that CI routed.
-ci: bench synth equiv-final $(LAYOUT_CI) slvt early ci-gate ci-scan ci-eco
+ci: bench synth equiv-final $(LAYOUT_CI) slvt early ci-gate ci-scan ci-change
 
-.PHONY: ci-eco
-ci-eco: $(LAYOUT_CI)
-	$(MAKE) eco-bench eco-equiv eco-grid
+.PHONY: ci-change
+ci-change: $(LAYOUT_CI)
+	$(MAKE) change-bench change-equiv change-grid
 
 .PHONY: ci-scan
 ci-scan: $(LAYOUT_CI)
@@ -217,7 +217,7 @@ ci-gate: $(LAYOUT_CI)
 # because the block's run reads the tile's report. The changed levels of
 # release 1.2 follow (flow/eco.mk), and the project's own scripts run on
 # them, the floorplan check aside, which reads the placed levels of 1.1.
-OWN_CHECKS ?= floorplan-check eco-own-checks
+OWN_CHECKS ?= floorplan-check change-own-checks
 
 # SIGNOFF_FLAGS=--release applies the release bars, under which nothing may
 # stand open
@@ -227,7 +227,7 @@ SIGNOFF_FLAGS ?=
 clock_line = @echo "$(1) $(2): $$(date -u '+%F %T') UTC"
 
 .PHONY: signoff signoff-tile signoff-top own-checks handoff
-signoff: signoff-eco-top own-checks
+signoff: signoff-change-top own-checks
 signoff-tile: layout-tile
 	$(call clock_line,signoff $(TILE),start)
 	signoff run signoff/$(TILE).toml $(SIGNOFF_FLAGS) -j $(THREADS)
@@ -236,7 +236,7 @@ signoff-top: signoff-tile layout-top
 	$(call clock_line,signoff $(TOP),start)
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) -j $(THREADS)
 	$(call clock_line,signoff $(TOP),end)
-own-checks: signoff-eco-top
+own-checks: signoff-change-top
 	$(call clock_line,own checks,start)
 	$(MAKE) $(OWN_CHECKS)
 	$(call clock_line,own checks,end)
@@ -291,7 +291,7 @@ ir-maps-bad: $(PLOT_ENV)/ready
 # the changed levels of release 1.2, which are the design that ships.
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 
-handoff: eco
+handoff: change
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)/$(TILE) $(HANDOFF_DIR)/$(TOP)
 	for kind in gds v spef; do cp $(ECO_TILE_DIR)/final.$$kind $(HANDOFF_DIR)/$(TILE)/$(TILE).$$kind; done

@@ -9,7 +9,9 @@ The plan of the egress scheduler was reviewed against its requirements before
 design work, and again later from the plan and requirements alone. The change
 of the tile's scan chain order behind its clock tree, and the delay cells
 that hold repair takes since release 1.1, were reviewed in the same way
-against the requirements (R18 to R21). Each
+against the requirements (R18 to R21), and so were the register ERRORS of
+release 1.2 and the plan that brings it onto the routed tile (R22 to R26).
+Each
 finding below gives the failing case, its severity, the fix taken into the
 specification, and the test or run that covers it. Test names are runs of the
 tile bench (``tb/sched_tile_tb.sv``) or of the block bench
@@ -209,3 +211,47 @@ The findings and their coverage are listed below.
      - Section 13 of the specification states the second stitch and its
        reason.
      - Run 010.
+   * - R22
+     - The block of release 1.2 keeps the routed block of release 1.1 as
+       it is, and its frozen comparison started from that same DEF. The
+       sign-off command refuses to compare a layout with itself, and a
+       check that cannot run fails, so the block could never pass.
+     - major
+     - The block's comparison starts from the routed database of release
+       1.1 (``final.odb``) and reads the copied DEF as the final layout,
+       so that every routing and via layer is really compared.
+     - Frozen check of the changed block's sign-off, run 012.
+   * - R23
+     - The specification allowed every ring register to be written twice
+       without harm. A clearing write to ERRORS that executes before a ring
+       or core reset ends its access gets no executed reply. If a credit
+       then overflows and the write is repeated, the later overflow is
+       cleared unseen.
+     - major
+     - Sections 7.1 and 7.2 of the specification and section 5 of the
+       interface name ERRORS as the one register whose repeated write can
+       change it, and software reads it before repeating such a write.
+     - ``errors_reset_write`` (each reset during a clearing write) and
+       ``errors_resets``, block bench.
+   * - R24
+     - A read of ERRORS in the cycle of an overflow was left open by the
+       interface, though the two requests meet on one register.
+     - minor
+     - The interface gives the outcome: the reply holds the value before
+       the overflow, and the flag reads 1 from the next cycle.
+     - ``errors_read``, tile bench.
+   * - R25
+     - A target of flat hold within 5 ps of release 1.1 would pass a flat
+       hold of -0.2 ps, since release 1.1 has +4.8 ps.
+     - minor
+     - Flat hold must be at least 0 and no more than 5 ps below release
+       1.1 in both modes.
+     - Flat timing script on the changed levels, run 012.
+   * - R26
+     - The plan estimated the change's CI time from a full router run and
+       left out the patched benches, which are the costly part.
+     - minor
+     - CI runs the patched benches (lock, design and bench) and the
+       change on the tile that CI routed, and its time was measured before
+       landing.
+     - CI run recorded in run 012.

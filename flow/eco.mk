@@ -35,8 +35,8 @@ $(ECO_SRC)/ready: $(ECO_DIR)/src.sum
 	@touch $@
 	@echo "eco sources: $(ECO_PATCH) applied in $(ECO_SRC)"
 
-.PHONY: eco-sources
-eco-sources: $(ECO_SRC)/ready
+.PHONY: change-sources
+change-sources: $(ECO_SRC)/ready
 
 # -----------------------------------------------------------------------------
 # Synthesis of the patched RTL and its fan-in cones
@@ -103,10 +103,10 @@ $(ECO_TOP_DIR)/$(TOP).lef: $(ECO_TOP_DIR)/$(TOP)_slow.lib ;
 
 ECO_TOP_FILES := $(ECO_TOP_DIR)/final.gds $(foreach corner,slow typical fast,$(ECO_TOP_DIR)/$(TOP)_$(corner).lib)
 
-.PHONY: eco eco-tile eco-top
-eco-tile: $(ECO_TILE_FILES)
-eco-top: eco-tile $(ECO_TOP_FILES)
-eco: eco-top
+.PHONY: change change-tile change-top
+change-tile: $(ECO_TILE_FILES)
+change-top: change-tile $(ECO_TOP_FILES)
+change: change-top
 
 # -----------------------------------------------------------------------------
 # Equivalence of the changed tile with the patched RTL
@@ -114,8 +114,8 @@ eco: eco-top
 $(ECO_TILE_DIR)/equiv_final/pass: $(ECO_TILE_DIR)/final.v $(call equiv_job_file,$(TILE).final)
 	$(call equiv_final_run,$(ECO_TILE_DIR),$(TILE),$(ECO_TILE_LIST),$(TILE_PARAMETERS),,$(ECO_TILE_DIR)/final.v)
 
-.PHONY: eco-equiv
-eco-equiv: $(ECO_TILE_DIR)/equiv_final/pass
+.PHONY: change-equiv
+change-equiv: $(ECO_TILE_DIR)/equiv_final/pass
 
 # -----------------------------------------------------------------------------
 # Power grid of the changed tile
@@ -123,12 +123,12 @@ eco-equiv: $(ECO_TILE_DIR)/equiv_final/pass
 # The supply nets' wires of the changed tile must equal those of release 1.1
 grid_compare = python3 scripts/grid_compare.py --start $(1) --final $(2)
 
-.PHONY: eco-grid eco-grid-bad
-eco-grid: $(ECO_TILE_DIR)/final.def
+.PHONY: change-grid change-grid-bad
+change-grid: $(ECO_TILE_DIR)/final.def
 	@$(call grid_compare,$(TILE_DIR)/final.def,$(ECO_TILE_DIR)/final.def)
 
 # A copy with one VDD strap moved by one grid step must be refused
-eco-grid-bad: $(ECO_TILE_DIR)/final.def
+change-grid-bad: $(ECO_TILE_DIR)/final.def
 	@mkdir -p $(ECO_DIR)/cases
 	@python3 tests/cases/grid_compare_bad/move_strap.py $(ECO_TILE_DIR)/final.def $(ECO_DIR)/cases/moved_strap.def
 	@if $(call grid_compare,$(TILE_DIR)/final.def,$(ECO_DIR)/cases/moved_strap.def) > $(ECO_DIR)/cases/grid_bad.log 2>&1; then \
@@ -142,11 +142,11 @@ eco-grid-bad: $(ECO_TILE_DIR)/final.def
 # -----------------------------------------------------------------------------
 ECO_BENCH_CHECKS ?= lock,design,bench
 
-.PHONY: eco-bench eco-bench-tile eco-bench-top
-eco-bench: eco-bench-tile eco-bench-top
-eco-bench-tile: $(ECO_SRC)/ready
+.PHONY: change-bench change-bench-tile change-bench-top
+change-bench: change-bench-tile change-bench-top
+change-bench-tile: $(ECO_SRC)/ready
 	signoff run signoff/$(TILE)_eco.toml --only $(ECO_BENCH_CHECKS) -j $(THREADS) --out $(BUILD_DIR)/signoff-bench/$(TILE)_eco
-eco-bench-top: $(ECO_SRC)/ready
+change-bench-top: $(ECO_SRC)/ready
 	signoff run signoff/$(TOP)_eco.toml --only $(ECO_BENCH_CHECKS) -j $(THREADS) --out $(BUILD_DIR)/signoff-bench/$(TOP)_eco
 
 # -----------------------------------------------------------------------------
@@ -158,20 +158,35 @@ eco-bench-top: $(ECO_SRC)/ready
 ECO_OWN_CHECKS ?= route-gate scan-shift xcheck flat-timing clock-hierarchy ir-maps worst-paths
 ECO_CHECK_ARGS  = BUILD_DIR=$(ECO_DIR) TILE_LIST=$(ECO_TILE_LIST) TOP_LIST=$(ECO_TOP_LIST)
 
-.PHONY: signoff-eco-tile signoff-eco-top eco-own-checks eco-slvt
-signoff-eco-tile: signoff-top eco-tile
+.PHONY: signoff-change-tile signoff-change-top change-own-checks change-slvt
+signoff-change-tile: signoff-top change-tile
 	$(call clock_line,signoff $(TILE)_eco,start)
 	signoff run signoff/$(TILE)_eco.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(ECO_SIGNOFF)/$(TILE)
 	$(call clock_line,signoff $(TILE)_eco,end)
-signoff-eco-top: signoff-eco-tile eco-top
+signoff-change-top: signoff-change-tile change-top
 	$(call clock_line,signoff $(TOP)_eco,start)
 	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(ECO_SIGNOFF)/$(TOP)
 	$(call clock_line,signoff $(TOP)_eco,end)
 
-eco-slvt: $(ECO_TILE_DIR)/final.def $(ECO_TOP_DIR)/final.def
+change-slvt: $(ECO_TILE_DIR)/final.def $(ECO_TOP_DIR)/final.def
 	python3 scripts/slvt_share.py $(ECO_TILE_DIR)/final.def
 	python3 scripts/slvt_share.py $(ECO_TOP_DIR)/final.def
 
-eco-own-checks: $(ECO_SRC)/ready
+change-own-checks: $(ECO_SRC)/ready
 	$(MAKE) $(ECO_OWN_CHECKS) $(ECO_CHECK_ARGS)
-	$(MAKE) eco-slvt eco-grid
+	$(MAKE) change-slvt change-grid
+
+# -----------------------------------------------------------------------------
+# Picture of the change
+# -----------------------------------------------------------------------------
+$(ECO_TILE_DIR)/stamps/picture.sum: $(ECO_TILE_DIR)/final.def flow/eco/picture.tcl FORCE
+	$(call write_stamp,$(ECO_TILE_DIR)/final.def flow/eco/picture.tcl $(LAYOUT_COMMON),$(IMAGE_DIR))
+
+$(IMAGE_DIR)/$(TILE)_eco.png: $(ECO_TILE_DIR)/stamps/picture.sum
+	@$(ECO_ENV) IMAGE_DIR=$(IMAGE_DIR) $(LAYOUT_VIEWER) flow/eco/picture.tcl > $(ECO_TILE_DIR)/logs/picture.log 2>&1 || \
+	  { tail -30 $(ECO_TILE_DIR)/logs/picture.log; exit 1; }
+	@grep -h '^eco picture' $(ECO_TILE_DIR)/logs/picture.log
+	@echo "picture $@"
+
+.PHONY: change-picture
+change-picture: $(IMAGE_DIR)/$(TILE)_eco.png

@@ -49,7 +49,7 @@ $(3): $(1)/stamps/$(2).sum
 	@start=$$$$(date +%s); \
 	  $(LAYOUT_ENV) $(6) $$(PNR) $(4) > $(1)/logs/$(2).log 2>&1 || { tail -30 $(1)/logs/$(2).log; exit 1; }; \
 	  echo "run time: $$$$(( $$$$(date +%s) - start )) s" | tee -a $(1)/logs/$(2).log
-	@grep -h -E '^(worst slack|scan|supply pins|port registers|column|cells over|nets across|clock |slack |overflow|antenna violations|router violations|cells:|port buffer|nets routed again|tile clock|eco:|limit violators|hold cells|outputs given)' $(1)/logs/$(2).log || true
+	@grep -h -E '^(worst slack|scan|supply pins|port registers|column|cells over|nets across|clock |slack |overflow|antenna violations|router violations|cells:|port buffer|nets routed again|tile clock|eco:|eco (cells|scan|clock|hold|end routed)|limit violators|hold cells|outputs given)' $(1)/logs/$(2).log || true
 endef
 
 # $(call gds_stage,LEVEL_DIR,LEFS,CELL_GDS)
