@@ -193,13 +193,14 @@ tools-check:
 	@$(tool_versions)
 
 # The tile's chains are stitched again behind its clock tree, so CI traces
-# and shifts the chains of the routed netlists too. The change of release 1.2
-# runs on the tile that CI routed.
-ci: bench synth equiv-final $(LAYOUT_CI) slvt early ci-gate ci-scan ci-change
+# and shifts the chains of the routed netlists too. The patched benches of
+# release 1.2 run from the start, and the change runs on the tile that CI
+# routed.
+ci: bench change-bench synth equiv-final $(LAYOUT_CI) slvt early ci-gate ci-scan ci-change
 
 .PHONY: ci-change
 ci-change: $(LAYOUT_CI)
-	$(MAKE) change-bench change-equiv change-grid
+	$(MAKE) change-equiv change-grid
 
 .PHONY: ci-scan
 ci-scan: $(LAYOUT_CI)

@@ -38,18 +38,12 @@
       "+test=equal_ranks",
       "+test=late_credit",
       "+test=time_wrap",
-      "+test=credit_limits",
-      "+test=ring",
-      "+test=reset",
+      "+test=credit_limits,errors_extract",
+      "+test=ring,errors_clear,errors_meet_write,errors_read",
+      "+test=reset,errors_reset,errors_after_reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=errors_clear",
-      "+test=errors_meet_write",
-      "+test=errors_extract",
-      "+test=errors_read",
-      "+test=errors_reset",
-      "+test=errors_after_reset"
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -384,7 +384,37 @@ diff -ruN a/tb/egress_sched_tb.sv b/tb/egress_sched_tb.sv
      ring.offer(ring_rst_n, offered);
    end
  
-@@ -1261,6 +1271,279 @@
+@@ -539,6 +549,15 @@
+ 
+   task automatic startup();
+     bit [15:0] value;
++
++    // Descriptors left over from an earlier test in the same run would
++    // enter the tiles after the reset, so they are dropped before it.
++    for (int i = 0; i < LINKS; i++) begin
++      foreach (pending[i][k])
++        tag_reserved[i][pending[i][k].tag] = 0;
++      pending[i].delete();
++    end
++
+     rst_n_request = 0;
+     tick(12);
+     rst_n_request = 1;
+@@ -1193,13 +1212,6 @@
+     int role[LINKS][160];
+     int order[4];
+ 
+-    // Descriptors left over from an earlier test in the same run would take
+-    // the first slots after the reset, so they are dropped before it.
+-    for (int i = 0; i < LINKS; i++) begin
+-      foreach (pending[i][k])
+-        tag_reserved[i][pending[i][k].tag] = 0;
+-      pending[i].delete();
+-    end
+     startup();
+     ts_step            = 1;
+     ts_jump            = 0;
+@@ -1261,6 +1273,279 @@
      stop_traffic();
    endtask
  
@@ -664,7 +694,7 @@ diff -ruN a/tb/egress_sched_tb.sv b/tb/egress_sched_tb.sv
    // ===========================================================================
    // Run
    // ===========================================================================
-@@ -1290,6 +1573,11 @@
+@@ -1290,6 +1575,11 @@
        "credit_edges": test_credit_edges();
        "random":       test_random();
        "group_sweep":  test_group_sweep();
@@ -679,7 +709,15 @@ diff -ruN a/tb/egress_sched_tb.sv b/tb/egress_sched_tb.sv
 diff -ruN a/tb/sched_tile_tb.sv b/tb/sched_tile_tb.sv
 --- a/tb/sched_tile_tb.sv
 +++ b/tb/sched_tile_tb.sv
-@@ -1066,6 +1066,253 @@
+@@ -96,6 +96,7 @@
+   int          next_tag;
+   int          present_tag_q;
+   int          tags_seen;
++  int          tags_earlier;
+   int          last_tag;
+   int          last_tag_cycle;
+   int          tag_cycles[$];
+@@ -1066,6 +1067,253 @@
    endtask
  
    // ==========================================================================
@@ -933,21 +971,12 @@ diff -ruN a/tb/sched_tile_tb.sv b/tb/sched_tile_tb.sv
    // random
    // ==========================================================================
  
-@@ -1145,17 +1392,23 @@
-     bootstrap();
+@@ -1115,6 +1363,44 @@
+   // Run
+   // ==========================================================================
  
-     case (test)
--      "workload":      test_workload();
--      "idle_gaps":     test_idle_gaps();
--      "credit_empty":  test_credit_empty();
--      "equal_ranks":   test_equal_ranks();
--      "late_credit":   test_late_credit();
--      "time_wrap":     test_time_wrap();
--      "credit_limits": test_credit_limits();
--      "ring":          test_ring();
--      "reset":         test_reset();
--      "random":        test_random();
--      default:         fail($sformatf("unknown test %s", test));
++  task automatic run_test(string name);
++    case (name)
 +      "workload":           test_workload();
 +      "idle_gaps":          test_idle_gaps();
 +      "credit_empty":       test_credit_empty();
@@ -964,7 +993,69 @@ diff -ruN a/tb/sched_tile_tb.sv b/tb/sched_tile_tb.sv
 +      "errors_read":        test_errors_read();
 +      "errors_reset":       test_errors_reset();
 +      "errors_after_reset": test_errors_after_reset();
-+      default:              fail($sformatf("unknown test %s", test));
-     endcase
++      default:              fail($sformatf("unknown test %s", name));
++    endcase
++  endtask
++
++  // A test after the first in a run starts from a core reset, like the one
++  // at the end of the bootstrap, and with the tag records cleared.
++  task automatic restart(string name);
++    idle(4);
++    $display("test %s from cycle %0d", name, cycle);
++    tile_reset(3);
++    tags_earlier  += tags_seen;
++    tags_seen      = 0;
++    last_tag       = -1;
++    last_tag_cycle = -1;
++    wait_max       = 0;
++    reuse_count    = 0;
++    ts_step        = 16'd1;
++    tag_cycles.delete();
++  endtask
++
+   initial begin
+     checking            = 1'b0;
+     errors              = 0;
+@@ -1124,6 +1410,7 @@
+     ts_step             = 16'd1;
+     next_tag            = 0;
+     tags_seen           = 0;
++    tags_earlier        = 0;
+     last_tag            = -1;
+     last_tag_cycle      = -1;
+     wait_max            = 0;
+@@ -1144,22 +1431,20 @@
+     @(negedge clk);
+     bootstrap();
+ 
+-    case (test)
+-      "workload":      test_workload();
+-      "idle_gaps":     test_idle_gaps();
+-      "credit_empty":  test_credit_empty();
+-      "equal_ranks":   test_equal_ranks();
+-      "late_credit":   test_late_credit();
+-      "time_wrap":     test_time_wrap();
+-      "credit_limits": test_credit_limits();
+-      "ring":          test_ring();
+-      "reset":         test_reset();
+-      "random":        test_random();
+-      default:         fail($sformatf("unknown test %s", test));
+-    endcase
++    // A run may list several tests, separated by commas
++    begin
++      int start;
++      start = 0;
++      for (int k = 0; k <= test.len(); k++)
++        if (k == test.len() || test[k] == ",") begin
++          if (start > 0) restart(test.substr(start, k - 1));
++          run_test(test.substr(start, k - 1));
++          start = k + 1;
++        end
++    end
  
      idle(4);
+-    $display("%0d cycles, %0d tags", cycle, tags_seen);
++    $display("%0d cycles, %0d tags", cycle, tags_earlier + tags_seen);
+     if (errors > 0) $display("BENCH FAIL %0d errors", errors);
+     else $display("BENCH PASS");
+     $finish;

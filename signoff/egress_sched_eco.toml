@@ -78,7 +78,7 @@ keep   = ["netlist", "ports", "pins", "pin_order", "outline", "placement", "cloc
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
 reason = "the change lies inside the tile, and the block's own logic and layout stay those of release 1.1"
 
-# Bounds on the change, derived in runs/012-eco-tile.rst
+# Bounds on the change, derived in runs/012-eco-change.rst
 [[goal]]
 figure = "cells_moved"
 max = 0

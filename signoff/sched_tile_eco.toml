@@ -56,7 +56,7 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_ring_node.credit_overflow*", "_32405_", "_32406_", "_32407_", "_32408_"]
 reason = "the patch adds the flop credit_overflow on a clock leaf, and the old read multiplexer gates of ring_out_data[0] drive nothing once its new cone is in"
 
-# Bounds on the change, derived in runs/012-eco-tile.rst
+# Bounds on the change, derived in runs/012-eco-change.rst
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -67,7 +67,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 60
+max = 55
 
 [[goal]]
 figure = "cells_removed"
@@ -75,4 +75,4 @@ max = 4
 
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 97
