@@ -9,8 +9,12 @@ Egress Scheduler Integration Notes
 the hardened tile ``sched_tile`` in a 4 x 2 array and the shared logic around
 them, and it is delivered as one hard block in ASAP7 for a core clock of
 1.2 GHz. The outline, pin sides and tile arrangement below are fixed from the
-RTL freeze on. Figures in these notes come from the design's sign-off run,
-run 011 (commit 9f139c4, release 1.1), unless another run is named.
+RTL freeze on. Release 1.2 adds the tile register ERRORS (section 11) as a
+change on the routed tile of release 1.1, and the block around the changed
+tiles is that of release 1.1, unchanged. The views for the chip top come from
+the changed levels of release 1.2. Figures in these notes come from the
+sign-off runs of the changed levels, run 012, unless another run is named.
+Release 1.1's sign-off run is run 011 (commit 9f139c4).
 
 2 Outlines
 ==========
@@ -184,8 +188,11 @@ the only source of the order. Since release 1.1 the tile's chains are
 stitched again behind its clock tree, leaf by leaf and clock gate by clock
 gate, so their order is not that of release 1.0, nor one that follows the
 flops' places. The ports, chain count, lengths and polarity are unchanged.
-In functional mode ``scan_en`` must be held low, and the scan ports are
-static.
+Since release 1.2 the chain of ``scan_in[9N+3]`` holds one more flop, the
+tile's ``u_ring_node.credit_overflow``, between ``u_ring_node.scratch[1]``
+and ``u_ring_node.deq_count[4]``. Chains 3, 4 and 8 of each tile now hold
+1,113 flops and the others 1,112. In functional mode ``scan_en`` must be held
+low, and the scan ports are static.
 
 9 Bumps and Power
 =================
@@ -243,8 +250,12 @@ worst drop, and marks the worst pin with a cross.
 ========
 
 ``make handoff`` gathers the views of both levels into ``build/handoff/``, a
-folder for each level. Each view and what it was checked against are given
-below.
+folder for each level. Since release 1.2 they are taken from the changed
+levels in ``build/eco/``: the tile with ERRORS, and the block of release 1.1
+with the changed tile's GDS merged in and its timing views written again on
+the changed tile's views. The LEF of both levels, the block's netlist and
+SPEF, and every pin are those of release 1.1. Each view and what it was
+checked against are given below.
 
 =============================  =====================================  =========================================
 File                           Contents                               Checked against
@@ -337,7 +348,22 @@ fast     ring        0.03   0.02  0.61         0.88
 fast     scan        0.00   0.00  3.07         3.77
 =======  ==========  =====  ====  ===========  ============
 
-11 Open Items
+11 Register ERRORS
+==================
+
+From release 1.2 on, each tile holds the register ERRORS at ring address 0x6
+(doc/interface.rst, section 4). Its bit 0, CREDIT_OVERFLOW, is set when a
+tile drops a credit because its count stands at 63 with no tag extracted,
+which means that egress and the tile disagree on that link's credits. A ring
+write with bit 0 at 1 clears it, and only the core reset clears it otherwise.
+No port, pin, clock, mode, timing budget or scan port of either level
+changed, and the ring master passes the address as it passes the others.
+
+A clearing write whose access ends without an executed reply, because a
+reset came, may have executed. Software reads ERRORS before it repeats such a
+write, since the repeat could clear an overflow that came after the first.
+
+12 Open Items
 =============
 
 - The sign-off's DRC runs on sampled windows (36 of 100 at the tile, 225 of

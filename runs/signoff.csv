@@ -29,3 +29,17 @@ sched_tile,setup_slack_ns,0.040025
 sched_tile,synth_cells,31726
 sched_tile,timed_endpoints,40480
 sched_tile,wire_length_um,191494
+sched_tile_eco,bench_equal_rank_wait_max,2489
+sched_tile_eco,bench_tile_mpps_min,600.24
+sched_tile_eco,cell_area_um2,6401.2
+sched_tile_eco,core_area_um2,9484.23
+sched_tile_eco,die_area_um2,9588.74
+sched_tile_eco,excepted_endpoints,0
+sched_tile_eco,exceptions,2
+sched_tile_eco,hold_slack_ns,0.01212
+sched_tile_eco,period_ns,0.833
+sched_tile_eco,power_mw,8.77118
+sched_tile_eco,setup_slack_ns,0.039971
+sched_tile_eco,synth_cells,31828
+sched_tile_eco,timed_endpoints,40484
+sched_tile_eco,wire_length_um,192153

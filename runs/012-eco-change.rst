@@ -1,0 +1,159 @@
+==========================================
+012 Credit Overflow Flag, Routed Change
+==========================================
+
+The tile register ERRORS (interface, section 4) was brought onto the routed
+tile of release 1.1 as a scripted change, and the block of release 1.1 was
+taken unchanged around the changed tiles. Both changed levels were signed off
+with their own configurations on a development build of commits a575b14 to
+ad8a6c4, with the layouts of release 1.1 rebuilt in the same folder. The
+release run from a clean checkout was not part of this run.
+
+1 The Change
+============
+
+The patch ``eco/credit_overflow.patch`` adds the flop ``credit_overflow`` to
+the ring node, feeds it from a one-cycle overflow signal of the credit count,
+and adds address 0x6 to the ring node's read multiplexer. It also carries the
+models and the benches (section 5). Synthesis of the patched RTL with the
+release's script gave 31,828 cells against 31,726, and 10,011 flops.
+
+The cone trace found the two registers of ``eco/changed_registers.txt`` by
+name and traced their data inputs back to 27 register outputs, 26 of the
+routed tile and the new flop itself. The log line is given below.
+
+.. code-block:: text
+
+   eco cone: 2 registers, 50 cells, 177 connections
+
+The stage on the routed tile copied the 50 gates under ``eco_cell_*`` names,
+built the new flop as an ``SDFHx1_ASAP7_75t_L``, moved the data input of
+``ring_out_data[0]`` to its new cone, and removed the four gates of the old
+cone that then drove nothing (``_32405_`` and ``_32406_``, OA332x1,
+``_32407_``, INVx1, and ``_32408_``, AO21x1). The new cells were legalized
+with every other cell locked, and the stage checks that none of those
+moved. The new flop took the clock leaf ``clknet_leaf_47_clk`` of the free
+``clk`` tree and went into the chain of ``scan_in[3]``, between
+``u_ring_node.scratch[1]`` and ``u_ring_node.deq_count[4]``, which share that
+leaf. The chains hold 1,112 and 1,113 flops, chains 3, 4 and 8 the larger.
+
+The four touched ends met the 6 ps hold margin on placement estimates, so no
+delay cell went in. Their slack after routing and extraction, from the
+stage's log, is given below in ps, setup at SS and hold at FF.
+
+================================================  ======  =====
+End                                               Setup   Hold
+================================================  ======  =====
+``u_ring_node.credit_overflow`` D                 +360.6  +32.4
+``u_ring_node.credit_overflow`` SI                +669.3  +32.0
+``u_ring_node.ring_out_data[0]`` D                +343.3  +40.0
+``u_ring_node.deq_count[4]`` SI                   +684.0  +26.9
+================================================  ======  =====
+
+88 nets lost their wires and were routed again: the 51 new nets and 37
+existing nets whose pins changed, among them the clock leaf, a ``scan_en``
+branch, the scan hop into ``deq_count[4]`` and the 26 register outputs that
+feed the new cone. The router
+reported no violation before or after fill. The stage took 15 s, and the
+whole of ``make change-tile`` 49 s, synthesis included. The power grid was
+not touched, as ``make change-grid`` shows against release 1.1's routed DEF.
+
+.. code-block:: text
+
+   VDD: 14010 segments kept, 0 lost, 0 added
+   VSS: 14010 segments kept, 0 lost, 0 added
+   grid compare: PASS, every supply segment unchanged
+
+The block stage copies release 1.1's routed block, streams its GDS with the
+changed tile's GDS, and writes its three timing views again on the changed
+tile's views. The tile's LEF is release 1.1's, since its ports, pins and
+outline are frozen. Equivalence proved the changed tile's netlist equal to
+the patched RTL with the scan enable held low (tools/README.rst, section 4).
+
+The picture shows the new gates and the new flop in two colours over the
+outlines of the unchanged cells, in the part of the tile that they occupy.
+The cone's inputs come from registers spread over 47 um of the tile's
+height, so its gates lie along that span.
+
+.. image:: ../doc/images/sched_tile_eco.png
+   :width: 480
+
+2 Bounds on the Change
+======================
+
+The sign-off's frozen check compares each changed level with its routed
+database of release 1.1. Its figures and the goals set on them are given
+below.
+
+===================  ==========  ==========  ==============================================
+Figure               Tile        Tile bound  Derivation of the bound
+===================  ==========  ==========  ==============================================
+``cells_added``      51          55          50 cone gates, the new flop, and one delay cell
+                                             for each of the 4 touched ends
+``cells_removed``    4           4           Gates that feed only the old data input of
+                                             ``ring_out_data[0]``, found by the stage's
+                                             sweep back from it
+``cells_resized``    0           0           The change sizes nothing
+``cells_moved``      0           0           Every other cell is locked
+``nets_rerouted``    97          97          The 88 nets that the stage unroutes, and the
+                                             9 neighbours whose wires the router moved
+                                             while it routed them, in this run, which
+                                             repeats exactly at four threads
+===================  ==========  ==========  ==============================================
+
+At the block every bound is 0, and so is every figure: the block's cells,
+places, nets and wires on M1 to M9 and every via layer are those of release
+1.1. The block's comparison starts from release 1.1's ``final.odb`` and
+reads the copied DEF, since the sign-off refuses a start that is the final
+layout itself (review finding R22).
+
+The tile's frozen table keeps ports, pins, pin order, outline, placement and
+clock tree. Its exceptions are the new flop, which is a new sink of the
+clock tree, and the four removed gates. The check printed the notes below.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+           note: placement: frozen.except allows 4 changes
+           note: clock_tree: frozen.except allows 1 changes
+
+3 Before and After
+==================
+
+The figures of release 1.1 (run 011) and of the changed tile are given
+below, from the sign-off command, in functional mode unless named, setup at
+SS and hold at FF.
+
+===================================  ===================  ===================
+Figure                               Tile, 1.1            Tile, 1.2
+===================================  ===================  ===================
+Synthesized cells                    31,726               31,828
+Placed cells                         34,804               34,851
+Flops                                10,010               10,011
+Cell area                            6,397.0 um2          6,401.2 um2
+Utilization                          67.84%               67.88%
+Wire length                          191,494 um           192,153 um
+Power, workload, TT                  8.762 mW             8.771 mW
+Of it leakage                        54.8 uW              55.0 uW
+Setup slack, SS                      +40.0 ps             +40.0 ps
+Hold slack, FF                       +12.1 ps             +12.1 ps
+Hold slack, SS                       +30.0 ps             +30.0 ps
+Setup slack, shift, SS               +5,752.1 ps          +5,752.5 ps
+Hold slack, shift, FF                +12.1 ps             +12.1 ps
+Clock latency, SS, mean              212.2 ps             212.2 ps
+Clock skew, own registers, SS        17.0 ps              17.0 ps
+Static drop, VDD and VSS             1.62 and 1.58 mV     1.62 and 1.58 mV
+Worst drop of the level              0.231%               0.231%
+Scan chains                          9 of 1,112 to 1,113  9 of 1,112 to 1,113
+Router and DRC violations            0 and 0              0 and 0
+===================================  ===================  ===================
+
+The setup slack at SS moved from +40.025 to +39.971 ps. The worst paths are
+the entry-to-select-tree paths of release 1.1, which the change does not
+touch, and the 0.05 ps follow from the tile's extraction of the rerouted
+neighbours. The tile's verdict line is given below.
+
+.. code-block:: text
+
+   SIGNOFF PASS sched_tile_eco: 28 passed; not applicable: macros, antenna,
+   rebuilt, levels, faults, record
