@@ -217,9 +217,12 @@ The findings and their coverage are listed below.
        sign-off command refuses to compare a layout with itself, and a
        check that cannot run fails, so the block could never pass.
      - major
-     - The block's comparison starts from the routed database of release
-       1.1 (``final.odb``) and reads the copied DEF as the final layout,
-       so that every routing and via layer is really compared.
+     - The block's comparison starts from the routed DEF of release 1.1.
+       The changed level's DEF is its copy behind one comment line that
+       names its origin, so that the command compares every cell, net,
+       routing layer and via layer. A start from the router's database was
+       tried first, and the command's own timer could not read it (schema
+       revision 0.139 against its 0.129).
      - Frozen check of the changed block's sign-off, run 012.
    * - R23
      - The specification allowed every ring register to be written twice

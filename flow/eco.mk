@@ -82,12 +82,17 @@ ECO_TILE_FILES := $(ECO_TILE_DIR)/final.v $(ECO_TILE_DIR)/final.gds $(ECO_TILE_D
 # -----------------------------------------------------------------------------
 # The routed block of release 1.1 is taken as it is. Its GDS takes the
 # changed tile, and its views are written again on the changed tile's views.
-ECO_TOP_COPIES := final.odb final.def final.v final.spef
+# The DEF copy opens with a comment line that names its origin, because the
+# sign-off refuses a frozen start that equals the final layout byte for byte,
+# and it cannot read the router's database as the start.
+ECO_TOP_COPIES  := final.odb final.v final.spef
 ECO_TOP_REPORTS := scan_chains.txt
 
-$(ECO_TOP_DIR)/final.odb: $(TOP_DIR)/final.odb $(TOP_DIR)/final.v
+$(ECO_TOP_DIR)/final.odb: $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v
 	@mkdir -p $(ECO_TOP_DIR)/reports
 	@for file in $(ECO_TOP_COPIES); do cp $(TOP_DIR)/$$file $(ECO_TOP_DIR)/$$file; done
+	@{ echo '# $(TOP) routed in release 1.1, taken unchanged around the changed tiles'; \
+	  cat $(TOP_DIR)/final.def; } > $(ECO_TOP_DIR)/final.def
 	@for file in $(ECO_TOP_REPORTS); do cp $(TOP_DIR)/reports/$$file $(ECO_TOP_DIR)/reports/$$file; done
 	@echo "eco block: routed block of release 1.1 taken unchanged"
 

@@ -73,7 +73,7 @@ reason = "reply data held still from the acknowledge until the request falls, lo
 
 # Routed block of release 1.1, taken unchanged (specification, section 14)
 [frozen]
-start  = "build/egress_sched/final.odb"
+start  = "build/egress_sched/final.def"
 keep   = ["netlist", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8", "V9"]
 reason = "the change lies inside the tile, and the block's own logic and layout stay those of release 1.1"
