@@ -169,3 +169,89 @@ neighbours. The tile's verdict line is given below.
 
    SIGNOFF PASS sched_tile_eco: 28 passed; not applicable: macros, antenna,
    rebuilt, levels, faults, record
+
+4 Continuous Integration
+========================
+
+CI now applies the patch and runs the lock, design and bench checks of both
+changed levels from its start, beside the released benches. Once the tile
+is routed it runs the change on that tile, proves the changed netlist equal
+to the patched RTL and compares its supply wires. A clean clone of commit
+9783cd4 ran ``.ci/run`` with an empty home in 17 min 37 s (1,057 s), against
+803 s for release 1.1, while a whole sign-off of the changed block ran
+beside it. The change gave the same cone, cells, clock leaf and chain place
+in CI as in this run.
+
+5 Benches and Mutants
+=====================
+
+The patch carries eleven directed tests. The sign-off allows twelve runs a
+level, and both released lists hold twelve, so the new tests join released
+runs as lists. The tile bench takes a list with a core reset between tests,
+and at the block the reset tests run ahead of the released reset runs, so
+that those keep their closing checks. The released workload and random runs
+are unchanged, and every released test checks the reads of address 0x6
+through the models.
+
+==========  ==================================================================
+Level       Runs that carry the new tests
+==========  ==================================================================
+Tile        ``credit_limits,errors_extract``,
+            ``ring,errors_clear,errors_meet_write,errors_read``,
+            ``reset,errors_reset,errors_after_reset``
+Block       ``errors_resets,core_reset``, ``errors_reset_write,ring_reset``,
+            ``ring,errors_ring,errors_first_access``,
+            ``credit_edges,errors_extract``
+==========  ==================================================================
+
+Each new test failed on the RTL of release 1.1 or on a hand-made mutant of
+the change aimed at its rule: a clearing write that wins over an overflow, a
+flag that the core reset leaves, an overflow that ignores the extraction, a
+read that bypasses the flag, any write to 0x6 clearing it, the ring master
+sending 0x6 as 0x7, a ring reset that reaches the tiles, and a core-ready
+level seen one ring cycle late. Two of the failing lines are given below.
+
+.. code-block:: text
+
+   errors_meet_write, clearing write wins:
+   BENCH FAIL cycle 80: ring_out_data expected 06400001 got 06400000
+   errors_first_access, core-ready seen late:
+   BENCH FAIL errors_first_access: read executed at ring edge 4 after the
+   core became ready, not 3
+
+The tile's sign-off drew one mutant in the new logic, the clearing write's
+condition inverted (mutant 5), and the test list with ``errors_meet_write``
+caught it. The tile caught 30 of 30 drawn mutants and 16 of 20 in control
+logic, with the survivors of release 1.1 (92, 98, 105 and 109). Lines and
+branches were covered in full.
+
+A first grouping put ``errors_resets`` and ``errors_reset_write`` behind
+``credit_edges`` and ``errors_extract``. It failed as below, most likely because
+the test times its resets from a trip time that it measures once, and the ring and
+core clocks' phase at its start differs after other tests. The test was left
+as it is and runs first in its list, and the dependence is listed as open.
+
+.. code-block:: text
+
+   fail run/test=credit_edges,errors_extract,errors_resets,errors_reset_write:
+   BENCH FAIL errors_reset_write: write before a core reset 27 cycles on
+   ended as ACCESS_EXECUTED
+
+In the ring reset part of ``errors_reset_write`` every delay left the flag
+cleared: once the ring side takes the word, the core always launches the
+write before the synchronized reset drops the request. The interface allows
+either outcome, and the bench accepts both.
+
+6 Faults Met on the Way
+=======================
+
+- The cone trace first found neither register, because the netlist reader
+  keeps the escapes of bus brackets in instance names and the routed
+  database does not. Names are compared without the escapes.
+- The first sign-off of the tile failed its design check with 18 bench runs
+  against the twelve allowed (section 5).
+- The make targets ``eco-tile`` and ``eco-top`` already named the post-route
+  repair stages of release 1.1, so the change's targets are named
+  ``change-tile``, ``change-top`` and the like.
+- The router met no fault: detailed routing of the touched nets ended with
+  no violation, and no antenna rule applies on this kit.

@@ -215,3 +215,13 @@ placement on.
      - none
      - 0
      - 2,520.3
+   * - `012 <012-eco-change.rst>`__
+     - tile, changed
+     - ad8a6c4
+     - whole sign-off, PASS
+     - +40.0
+     - 0
+     - +12.1 (fast)
+     - none
+     - 0
+     - 6,401.2
