@@ -22,7 +22,11 @@ def sha256_of(path):
 
 
 def signed_off_layout(analysis, level, layout_path):
+    # A changed level's report also lists the frozen start, release 1.1's DEF,
+    # so the DEF given here is looked for first
     stems = [name for name in analysis.inputs if name.endswith(f"{level}/final.def")]
+    given = [name for name in stems if os.path.normpath(name) == os.path.normpath(layout_path)]
+    stems = given or stems
     if len(stems) != 1:
         raise TableError(f"the sign-off report lists {len(stems)} routed DEFs of {level} among its inputs, not one")
     digest = sha256_of(layout_path)

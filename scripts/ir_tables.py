@@ -85,7 +85,9 @@ def read_analysis(path):
     if not match:
         raise TableError(f"{path} names no corner in its power check")
 
-    return Analysis(report.get("name", ""), float(power), match.group(1), report.get("verdict", ""),
+    # The level is the design's top, which a configuration of a changed
+    # level (sched_tile_eco) shares with the released one
+    return Analysis(report.get("top", ""), float(power), match.group(1), report.get("verdict", ""),
                     report.get("inputs", {}))
 
 
