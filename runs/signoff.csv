@@ -15,6 +15,22 @@ egress_sched,setup_slack_ns,0.063062
 egress_sched,synth_cells,7697
 egress_sched,timed_endpoints,13678
 egress_sched,wire_length_um,298239
+egress_sched_eco,bench_deq_latency_max,8
+egress_sched_eco,bench_equal_rank_wait_max,176
+egress_sched_eco,bench_port_mpps_min,600.24
+egress_sched_eco,cell_area_um2,2520.31
+egress_sched_eco,core_area_um2,110876
+egress_sched_eco,die_area_um2,112500
+egress_sched_eco,excepted_endpoints,180
+egress_sched_eco,exceptions,30
+egress_sched_eco,hold_slack_ns,0.006453
+egress_sched_eco,max_delays_ns,0.833
+egress_sched_eco,period_ns,0.833
+egress_sched_eco,power_mw,83.6378
+egress_sched_eco,setup_slack_ns,0.063062
+egress_sched_eco,synth_cells,7697
+egress_sched_eco,timed_endpoints,13678
+egress_sched_eco,wire_length_um,298239
 sched_tile,bench_equal_rank_wait_max,2489
 sched_tile,bench_tile_mpps_min,600.24
 sched_tile,cell_area_um2,6397.05
