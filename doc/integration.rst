@@ -212,7 +212,7 @@ the routed netlist without cell delays, so glitch power is left out.
 ============  =======  ===============  =====================  =====
 Level         Power    Annotated pins   Worst static drop      Limit
 ============  =======  ===============  =====================  =====
-sched_tile    8.76 mW  100% of 169,185  0.231% (1.62 mV, VDD)  0.6%
+sched_tile    8.77 mW  100% of 169,341  0.231% (1.62 mV, VDD)  0.6%
 egress_sched  83.6 mW  100% of 58,156   0.655% (4.58 mV, VSS)  1.8%
 ============  =======  ===============  =====================  =====
 
@@ -222,29 +222,30 @@ two drops add. Their sum is 0.886% at the measured power, and
 1.11% at 1.25 times that power, against the specification's 3%.
 
 The maps below show the drop of each net, tile first, from the voltage tables
-of run 011 at TT. ``make ir-maps`` draws each map 800 pixels wide, with a
+of the changed levels' runs of run 012 at TT. ``make ir-maps`` draws each
+map 1040 pixels wide, with a
 colour scale in mV and a title that gives the level, net, corner, power and
 worst drop, and marks the worst pin with a cross.
 
 .. figure:: images/ir_sched_tile_VDD.png
    :width: 640
 
-   sched_tile, VDD, TT, 8.76 mW, run 011. Worst drop 1.62 mV.
+   sched_tile, VDD, TT, 8.77 mW, run 012. Worst drop 1.62 mV.
 
 .. figure:: images/ir_sched_tile_VSS.png
    :width: 640
 
-   sched_tile, VSS, TT, 8.76 mW, run 011. Worst rise 1.58 mV.
+   sched_tile, VSS, TT, 8.77 mW, run 012. Worst rise 1.58 mV.
 
 .. figure:: images/ir_egress_sched_VDD.png
    :width: 640
 
-   egress_sched, VDD, TT, 83.6 mW with the tiles, run 011. Worst drop 4.04 mV.
+   egress_sched, VDD, TT, 83.6 mW with the tiles, run 012. Worst drop 4.04 mV.
 
 .. figure:: images/ir_egress_sched_VSS.png
    :width: 640
 
-   egress_sched, VSS, TT, 83.6 mW with the tiles, run 011. Worst rise 4.58 mV.
+   egress_sched, VSS, TT, 83.6 mW with the tiles, run 012. Worst rise 4.58 mV.
 
 10 Views
 ========
@@ -323,7 +324,9 @@ within the larger of 2 ps and 1% of the arc. The largest difference of each
 port group is given below, in ps, view less routed block. The views time
 every input's setup with all outputs at their largest load, so each output
 whose net also feeds cells inside the block has a buffer of its own beside
-its pin (16 outputs, run 010).
+its pin (16 outputs, run 010). The figures below are those of the changed
+block's views of release 1.2, which differ from release 1.1's by at most
+0.01 ps.
 
 =======  ==========  =====  ====  ===========  ============
 Corner   Ports       Setup  Hold  Late output  Early output
@@ -333,7 +336,7 @@ slow     credit      0.00   0.00  0.37         0.57
 slow     dequeue     -      -     0.40         0.93
 slow     time stamp  0.00   0.00  -            -
 slow     ring        0.07   0.03  1.16         1.65
-slow     scan        0.01   0.00  4.72         5.45
+slow     scan        0.00   0.01  4.72         5.45
 typical  enqueue     0.01   0.01  0.53         0.46
 typical  credit      0.00   0.00  0.50         0.49
 typical  dequeue     -      -     0.54         0.68
@@ -345,7 +348,7 @@ fast     credit      0.01   0.00  0.48         0.37
 fast     dequeue     -      -     0.46         0.50
 fast     time stamp  0.01   0.00  -            -
 fast     ring        0.03   0.02  0.61         0.88
-fast     scan        0.00   0.00  3.07         3.77
+fast     scan        0.01   0.01  3.07         3.77
 =======  ==========  =====  ====  ===========  ============
 
 11 Register ERRORS
@@ -365,6 +368,9 @@ write, since the repeat could clear an overflow that came after the first.
 
 12 Open Items
 =============
+
+- Release 1.2's changed levels passed their sign-off on a development build
+  (run 012). The release run from a clean checkout has not yet been made.
 
 - The sign-off's DRC runs on sampled windows (36 of 100 at the tile, 225 of
   1,125 at the block), and ASAP7 has no LVS deck that extracts devices.

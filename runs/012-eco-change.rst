@@ -5,9 +5,10 @@
 The tile register ERRORS (interface, section 4) was brought onto the routed
 tile of release 1.1 as a scripted change, and the block of release 1.1 was
 taken unchanged around the changed tiles. Both changed levels were signed off
-with their own configurations on a development build of commits a575b14 to
-ad8a6c4, with the layouts of release 1.1 rebuilt in the same folder. The
-release run from a clean checkout was not part of this run.
+with their own configurations on a development build of commits ad8a6c4
+(tile) and 6de2df9 (block), whose layouts of release 1.1 equal those of the
+clean build of run 011, DEF for DEF. The release run from a clean checkout
+was not part of this run.
 
 1 The Change
 ============
@@ -160,15 +161,58 @@ Scan chains                          9 of 1,112 to 1,113  9 of 1,112 to 1,113
 Router and DRC violations            0 and 0              0 and 0
 ===================================  ===================  ===================
 
+The block's figures are equal to those of release 1.1 but for the power and
+drop, which count the changed tiles at their own run's power.
+
+===================================  ===================  ===================
+Figure                               Block, 1.1           Block, 1.2
+===================================  ===================  ===================
+Placed cells, own                    18,220               18,220
+Cells of all levels                  261,414              262,230
+Power, workload, TT, with the tiles  83.566 mW            83.638 mW
+Setup slack, SS                      +63.1 ps             +63.1 ps
+Hold slack, FF                       +6.5 ps              +6.5 ps
+Hold slack, SS                       +25.2 ps             +25.2 ps
+Setup slack, shift, SS               +625.3 ps            +625.3 ps
+Clock latency, SS, mean              503.5 ps             503.5 ps
+Clock skew, own registers, SS        31.4 ps              31.4 ps
+Static drop, VDD and VSS             4.04 and 4.58 mV     4.04 and 4.59 mV
+Worst drop of the level              0.655%               0.655%
+===================================  ===================  ===================
+
+Across the hierarchy the own scripts gave the figures below, on both routed
+netlists with every tile's SPEF under its instance.
+
+=========================================  ===================  ===================
+Figure                                     1.1 (run 011)        1.2
+=========================================  ===================  ===================
+Flat setup, functional, SS                 +24.5 ps             +24.5 ps
+Flat hold, functional, FF                  +4.8 ps              +5.6 ps
+Flat setup, shift, SS                      +621.8 ps            +621.8 ps
+Flat hold, shift, FF                       +4.8 ps              +5.6 ps
+Clock insertion, SS                        475.4 to 505.6 ps    475.4 to 505.6 ps
+Clock skew, SS, TT, FF                     30.3, 27.3, 25.8 ps  30.3, 27.3, 25.8 ps
+=========================================  ===================  ===================
+
+The flat hold at FF is the block's port path ``ts_now[13]`` into
+``u_ts_fanout.ts_corner[13]`` in both releases. Its input delay counts from
+the mean clock arrival of every register of both levels, and it rose by
+0.8 ps, most likely with the changed tiles' clock arrivals, which enter
+that mean. Every figure meets the target of review
+finding R25, at least 0 and no more than 5 ps below release 1.1.
+
 The setup slack at SS moved from +40.025 to +39.971 ps. The worst paths are
 the entry-to-select-tree paths of release 1.1, which the change does not
 touch, and the 0.05 ps follow from the tile's extraction of the rerouted
-neighbours. The tile's verdict line is given below.
+neighbours. The verdict lines of both levels are given below. The record check had no
+figures of the changed levels to compare with, and wrote them.
 
 .. code-block:: text
 
    SIGNOFF PASS sched_tile_eco: 28 passed; not applicable: macros, antenna,
    rebuilt, levels, faults, record
+   SIGNOFF PASS egress_sched_eco: 30 passed; not applicable: antenna,
+   rebuilt, faults, record
 
 4 Continuous Integration
 ========================
@@ -219,7 +263,9 @@ level seen one ring cycle late. Two of the failing lines are given below.
    BENCH FAIL errors_first_access: read executed at ring edge 4 after the
    core became ready, not 3
 
-The tile's sign-off drew one mutant in the new logic, the clearing write's
+The block's sign-off caught 28 of 30 drawn mutants and 20 of 20 in control
+logic, with the survivors of release 1.1 (10 and 13), and drew none in the
+new logic. The tile's sign-off drew one mutant in the new logic, the clearing write's
 condition inverted (mutant 5), and the test list with ``errors_meet_write``
 caught it. The tile caught 30 of 30 drawn mutants and 16 of 20 in control
 logic, with the survivors of release 1.1 (92, 98, 105 and 109). Lines and
@@ -255,3 +301,52 @@ either outcome, and the bench accepts both.
   ``change-tile``, ``change-top`` and the like.
 - The router met no fault: detailed routing of the touched nets ended with
   no violation, and no antenna rule applies on this kit.
+
+7 Own Scripts
+=============
+
+The own scripts ran on the changed levels after both sign-off runs, with
+``make floorplan-check change-own-checks``, and each passed.
+
+===================  ==============================================================
+Script               Result
+===================  ==============================================================
+``floorplan-check``  0 rules failed at either level (placed levels of release 1.1)
+``route-gate``       No finding at either level
+``scan-shift``       9 tile chains, the new flop's included, and 76 block chains
+                     shifted clean on the routed netlists
+``xcheck``           No control output unknown after reset, on the patched RTL
+``flat-timing``      As in section 3
+``clock-hierarchy``  As in section 3, over 82,938 register clock pins
+``ir-maps``          Four maps from the changed levels' runs
+``worst-paths``      Eight tables, `012-worst-paths.rst <012-worst-paths.rst>`__
+``change-slvt``      1.42% of the tile's cells, 11.31% of the block's, limit 28%
+``change-grid``      Every supply segment of the tile unchanged
+===================  ==============================================================
+
+The IR scripts first refused the changed levels' reports, since they took a
+report's level from the configuration's name (``sched_tile_eco``). They now
+take it from the design's top, and pick the DEF that they are given among a
+report's inputs, which for a changed level also list the frozen start.
+``make ir-maps-bad`` and ``make handoff-ir-bad`` still refused their faulty
+tables. ``make handoff`` then built the views of the changed levels in
+2 min 21 s, and ``make liberty-check`` passed on the changed block's views.
+
+8 Not Run and Open
+==================
+
+- Release 1.2 has not been signed off from a clean checkout. That run, one
+  ``make signoff`` with the release bars followed by ``make handoff``, is the
+  next step, and ``runs/signoff.csv`` holds the changed levels' figures for
+  its record check.
+- The touched ends met the hold margin without a delay cell, so the stage's
+  repair of a touched end has not yet run on a real miss.
+- ``errors_reset_write`` depends on the phase of the two clocks at its start
+  (section 5).
+- The block's bench runs end with a 20-cycle tail of checks. A released test
+  followed by another in one run would lose that tail, so released tests
+  run last in their lists.
+- The bound on rerouted nets counts the router's neighbours of this run.
+  Another router version could move other neighbours and fail that goal.
+- The sign-off's DRC deck samples 36 of the tile's 100 windows, as in run
+  011. The router's own check of the whole changed tile found no violation.

@@ -225,3 +225,13 @@ placement on.
      - none
      - 0
      - 6,401.2
+   * - `012 <012-eco-change.rst>`__
+     - top, changed
+     - 6de2df9
+     - whole sign-off, PASS
+     - +63.1
+     - 0
+     - +6.5 (fast)
+     - none
+     - 0
+     - 2,520.3
