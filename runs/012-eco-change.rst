@@ -40,7 +40,8 @@ leaf. The chains hold 1,112 and 1,113 flops, chains 3, 4 and 8 the larger.
 
 The four touched ends met the 6 ps hold margin on placement estimates, so no
 delay cell went in. Their slack after routing and extraction, from the
-stage's log, is given below in ps, setup at SS and hold at FF.
+stage's log, is given below in ps, each the worst of the slow and fast
+corners, which the stage times together.
 
 ================================================  ======  =====
 End                                               Setup   Hold
@@ -54,8 +55,7 @@ End                                               Setup   Hold
 88 nets lost their wires and were routed again: the 51 new nets and 37
 existing nets whose pins changed, among them the clock leaf, a ``scan_en``
 branch, the scan hop into ``deq_count[4]`` and the 26 register outputs that
-feed the new cone. The router
-reported no violation before or after fill. The stage took 15 s, and the
+feed the new cone. The router reported no violation before or after fill. The stage took 15 s, and the
 whole of ``make change-tile`` 49 s, synthesis included. The power grid was
 not touched, as ``make change-grid`` shows against release 1.1's routed DEF.
 
