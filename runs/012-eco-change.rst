@@ -96,10 +96,10 @@ Figure               Tile        Tile bound  Derivation of the bound
                                              sweep back from it
 ``cells_resized``    0           0           The change sizes nothing
 ``cells_moved``      0           0           Every other cell is locked
-``nets_rerouted``    97          97          The 88 nets that the stage unroutes, and the
-                                             9 neighbours whose wires the router moved
-                                             while it routed them, in this run, which
-                                             repeats exactly at four threads
+``nets_rerouted``    97          97          The 88 nets that the stage unroutes, and 9
+                                             further nets whose wires the command found
+                                             changed, the router's neighbours, in this
+                                             run, which repeats exactly at four threads
 ===================  ==========  ==========  ==============================================
 
 At the block every bound is 0, and so is every figure: the block's cells,
@@ -117,8 +117,8 @@ database revision than the command's own OpenROAD reads.
 
 The changed block's DEF is therefore the DEF of release 1.1 behind one
 comment line that names its origin, and the comparison starts from release
-1.1's DEF. A trial of the frozen check alone on this pair compared all 26
-items and passed.
+1.1's DEF. The block's sign-off compared all 26 items, the netlist and
+every layer included, and each passed.
 
 The tile's frozen table keeps ports, pins, pin order, outline, placement and
 clock tree. Its exceptions are the new flop, which is a new sink of the
