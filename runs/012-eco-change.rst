@@ -223,7 +223,8 @@ is routed it runs the change on that tile, proves the changed netlist equal
 to the patched RTL and compares its supply wires. A clean clone of commit
 9783cd4 ran ``.ci/run`` with an empty home in 17 min 37 s (1,057 s), against
 803 s for release 1.1, while a whole sign-off of the changed block ran
-beside it. The change gave the same cone, cells, clock leaf and chain place
+beside it. A second clean clone, of commit d3660f9, ran it alone in
+17 min 8 s (1,028 s). The change gave the same cone, cells, clock leaf and chain place
 in CI as in this run.
 
 5 Benches and Mutants
