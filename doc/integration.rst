@@ -13,8 +13,10 @@ RTL freeze on. Release 1.2 adds the tile register ERRORS (section 11) as a
 change on the routed tile of release 1.1, and the block around the changed
 tiles is that of release 1.1, unchanged. The views for the chip top come from
 the changed levels of release 1.2. Figures in these notes come from the
-sign-off runs of the changed levels, run 012, unless another run is named.
-Release 1.1's sign-off run is run 011 (commit 9f139c4).
+sign-off runs of the changed levels, run 012, unless another run is named;
+release 1.2's sign-off from a clean checkout of commit c45913a, run 013,
+gave the same figures. Release 1.1's sign-off run is run 011 (commit
+9f139c4).
 
 2 Outlines
 ==========
@@ -368,9 +370,6 @@ write, since the repeat could clear an overflow that came after the first.
 
 12 Open Items
 =============
-
-- Release 1.2's changed levels passed their sign-off on a development build
-  (run 012). The release run from a clean checkout has not yet been made.
 
 - The sign-off's DRC runs on sampled windows (36 of 100 at the tile, 225 of
   1,125 at the block), and ASAP7 has no LVS deck that extracts devices.

@@ -336,14 +336,15 @@ tables. ``make handoff`` then built the views of the changed levels in
 8 Not Run and Open
 ==================
 
-- Release 1.2 has not been signed off from a clean checkout. That run, one
-  ``make signoff`` with the release bars followed by ``make handoff``, is the
-  next step, and ``runs/signoff.csv`` holds the changed levels' figures for
-  its record check.
+- Release 1.2 was not signed off from a clean checkout in this run. That
+  run, one ``make signoff`` with the release bars followed by ``make
+  handoff``, is run 013, whose record check compared with the changed
+  levels' figures that this run wrote to ``runs/signoff.csv``.
 - The touched ends met the hold margin without a delay cell, so the stage's
   repair of a touched end has not yet run on a real miss.
 - ``errors_reset_write`` depends on the phase of the two clocks at its start
-  (section 5).
+  (section 5). Run 013 gives the measured cause, which is the bound on the
+  last delay of its core reset sweep, not its trip time.
 - The block's bench runs end with a 20-cycle tail of checks. A released test
   followed by another in one run would lose that tail, so released tests
   run last in their lists.

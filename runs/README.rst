@@ -235,3 +235,23 @@ placement on.
      - none
      - 0
      - 2,520.3
+   * - `013 <013-release-signoff.rst>`__
+     - tile, changed
+     - c45913a
+     - whole sign-off, release bars, PASS
+     - +40.0
+     - 0
+     - +12.1 (fast)
+     - none
+     - 0
+     - 6,401.2
+   * - `013 <013-release-signoff.rst>`__
+     - top, changed
+     - c45913a
+     - whole sign-off, release bars, PASS
+     - +63.1
+     - 0
+     - +6.5 (fast)
+     - none
+     - 0
+     - 2,520.3
