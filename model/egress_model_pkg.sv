@@ -20,6 +20,7 @@ package egress_model_pkg;
   localparam bit [3:0] ADDRESS_DEQ_COUNT = 4'h3;
   localparam bit [3:0] ADDRESS_SCRATCH   = 4'h4;
   localparam bit [3:0] ADDRESS_ENTRIES   = 4'h5;
+  localparam bit [3:0] ADDRESS_ERRORS    = 4'h6;
 
   localparam bit [1:0] REPLY_EXECUTED     = 2'b01;
   localparam bit [1:0] REPLY_NOT_EXECUTED = 2'b10;
@@ -219,7 +220,10 @@ package egress_model_pkg;
   // ===========================================================================
   // The ring accesses are not cycle exact, so each register keeps its value in
   // every cycle. Counters written over the ring keep an interval, because the
-  // write lands somewhere in the access window while the count steps.
+  // write lands somewhere in the access window while the count steps. The
+  // overflow flag is unknown after a clearing write whose window held an
+  // overflow, or after one that may or may not have landed, until the next
+  // overflow sets it.
   typedef struct {
     int occupancy;
     int credits;
@@ -231,8 +235,11 @@ package egress_model_pkg;
     bit deq_unknown;
     int scratch;
     bit scratch_unknown;
+    bit errors;
+    bit errors_unknown;
     int enq_steps;
     int deq_steps;
+    int overflows;
   } register_state_t;
 
   class tile_registers;
@@ -245,6 +252,7 @@ package egress_model_pkg;
     bit              credit_register;
     int              last_reset_cycle;
     int              credit_with_extract;
+    int              limit_with_extract;
 
     // entries is -1 until the ENTRIES register has been read
     function new(int slots, int entries);
@@ -256,6 +264,7 @@ package egress_model_pkg;
       credit_register  = 0;
       last_reset_cycle = 0;
       credit_with_extract = 0;
+      limit_with_extract  = 0;
     endfunction
 
     // One edge, with the tile port inputs of the cycle and the extraction
@@ -274,6 +283,8 @@ package egress_model_pkg;
         state.deq_unknown     = 0;
         state.scratch         = 0;
         state.scratch_unknown = 0;
+        state.errors          = 0;
+        state.errors_unknown  = 0;
         last_reset_cycle      = cycle;
       end else begin
         if (enq_register && state.occupancy >= slots)
@@ -292,6 +303,13 @@ package egress_model_pkg;
         end
         if (credit_register && extract)
           credit_with_extract++;
+        if (credit_register && extract && state.credits == CREDIT_LIMIT)
+          limit_with_extract++;
+        if (credit_register && !extract && state.credits == CREDIT_LIMIT) begin
+          state.errors         = 1;
+          state.errors_unknown = 0;
+          state.overflows++;
+        end
         if (credit_register && !extract && state.credits < CREDIT_LIMIT)
           state.credits++;
         else if (!credit_register && extract)
@@ -332,16 +350,23 @@ package egress_model_pkg;
           state.scratch         = data;
           state.scratch_unknown = reset_inside;
         end
+        ADDRESS_ERRORS: begin
+          if (data[0]) begin
+            state.errors         = 0;
+            state.errors_unknown = state.overflows != first.overflows;
+          end
+        end
         default: ;
       endcase
     endfunction
 
     // A write that may or may not have landed
-    function void write_unsure(bit [3:0] address);
+    function void write_unsure(bit [3:0] address, bit [15:0] data);
       case (address)
         ADDRESS_ENQ_COUNT: state.enq_unknown = 1;
         ADDRESS_DEQ_COUNT: state.deq_unknown = 1;
         ADDRESS_SCRATCH:   state.scratch_unknown = 1;
+        ADDRESS_ERRORS:    state.errors_unknown = state.errors_unknown || data[0];
         default: ;
       endcase
     endfunction
@@ -360,6 +385,7 @@ package egress_model_pkg;
         ADDRESS_DEQ_COUNT: return sample.deq_unknown || in_interval(value, sample.deq_low, sample.deq_high);
         ADDRESS_SCRATCH:   return sample.scratch_unknown || value == 16'(sample.scratch);
         ADDRESS_ENTRIES:   return entries < 0 || value == 16'(entries);
+        ADDRESS_ERRORS:    return sample.errors_unknown ? value[15:1] == 0 : value == 16'(sample.errors);
         default:           return value == 16'h0000;
       endcase
     endfunction
@@ -732,7 +758,7 @@ package egress_model_pkg;
             fail($sformatf("ring: not-executed reply %h to request %h in flight", reply, access.request));
           access.state = ACCESS_NOT_EXECUTED;
           if (access.write())
-            model.registers[access.tile()].write_unsure(access.address());
+            model.registers[access.tile()].write_unsure(access.address(), access.request[15:0]);
           not_executed++;
         end else begin
           fail($sformatf("ring: not-executed reply %h in ring cycle %0d answers no word", reply, ring_cycle));
@@ -811,7 +837,8 @@ package egress_model_pkg;
         foreach (in_flight[k]) begin
           in_flight[k].state = ACCESS_LOST;
           if (in_flight[k].write())
-            model.registers[in_flight[k].tile()].write_unsure(in_flight[k].address());
+            model.registers[in_flight[k].tile()].write_unsure(in_flight[k].address(),
+                                                              in_flight[k].request[15:0]);
           lost++;
         end
         taken.delete();

@@ -20,6 +20,7 @@ package sched_model_pkg;
   localparam logic [3:0]  REG_DEQ_COUNT   = 4'h3;
   localparam logic [3:0]  REG_SCRATCH     = 4'h4;
   localparam logic [3:0]  REG_ENTRIES     = 4'h5;
+  localparam logic [3:0]  REG_ERRORS      = 4'h6;
 
   typedef struct packed {
     logic        rst_n;
@@ -74,9 +75,10 @@ package sched_model_pkg;
   //                           out means nothing while it is low
   //
   // Events of the last tick, for scoreboards: inserted and inserted_slot,
-  // dropped (no free slot), extracted and extracted_slot. State that can be
-  // read in the current cycle: valid, elig, rank, send, tag (per slot),
-  // occupancy, credits, phase, enq_count, deq_count, scratch.
+  // dropped (no free slot), extracted and extracted_slot, overflow (a
+  // credit dropped at the count limit). State that can be read in the
+  // current cycle: valid, elig, rank, send, tag (per slot), occupancy,
+  // credits, phase, enq_count, deq_count, scratch, credit_overflow.
   //
   // An edge that ends a cycle with the registered rst_n low resets the
   // model, input registers included, so port inputs of that cycle are
@@ -96,6 +98,7 @@ package sched_model_pkg;
     bit          dropped;
     bit          extracted;
     int          extracted_slot;
+    bit          overflow;
 
     // Input registers
     bit          rst_q;
@@ -135,6 +138,7 @@ package sched_model_pkg;
     logic [15:0] enq_count;
     logic [15:0] deq_count;
     logic [15:0] scratch;
+    bit          credit_overflow;
 
     function new(int entries);
       this.entries = entries;
@@ -156,6 +160,7 @@ package sched_model_pkg;
       dropped        = 0;
       extracted      = 0;
       extracted_slot = -1;
+      overflow       = 0;
     endfunction
 
     // Reset cycle
@@ -178,6 +183,7 @@ package sched_model_pkg;
       enq_count    = '0;
       deq_count    = '0;
       scratch      = '0;
+      credit_overflow = 0;
       enq_valid_q  = 0;
       credit_q     = 0;
       ring_valid_q = 0;
@@ -205,6 +211,7 @@ package sched_model_pkg;
         REG_DEQ_COUNT: return deq_count;
         REG_SCRATCH:   return scratch;
         REG_ENTRIES:   return 16'(entries);
+        REG_ERRORS:    return {15'd0, credit_overflow};
         default:       return '0;
       endcase
     endfunction
@@ -216,6 +223,7 @@ package sched_model_pkg;
       bit          write_enq_count;
       bit          write_deq_count;
       bit          write_scratch;
+      bit          write_errors;
       logic [31:0] ring_frame;
       logic [15:0] ring_write_data;
 
@@ -252,6 +260,7 @@ package sched_model_pkg;
       write_enq_count = 0;
       write_deq_count = 0;
       write_scratch   = 0;
+      write_errors    = 0;
       if (ring_valid_q && ring_frame[23:22] == STATUS_PENDING) begin
         if (ring_frame[30:28] == 3'd0) begin
           ring_frame[23:22] = STATUS_EXECUTED;
@@ -259,6 +268,7 @@ package sched_model_pkg;
             write_enq_count = ring_frame[27:24] == REG_ENQ_COUNT;
             write_deq_count = ring_frame[27:24] == REG_DEQ_COUNT;
             write_scratch   = ring_frame[27:24] == REG_SCRATCH;
+            write_errors    = ring_frame[27:24] == REG_ERRORS;
           end else begin
             ring_frame[15:0] = read_register(ring_frame[27:24]);
           end
@@ -326,6 +336,7 @@ package sched_model_pkg;
       end
 
       // Counts
+      overflow  = credit_q && !extract && credits == CREDIT_MAX;
       occupancy = occupancy + int'(inserted) - int'(extract);
       credits   = credits + int'(credit_q) - int'(extract);
       if (credits > CREDIT_MAX) credits = CREDIT_MAX;
@@ -337,6 +348,10 @@ package sched_model_pkg;
       if (write_deq_count)      deq_count = ring_write_data;
       else if (extract)         deq_count = deq_count + 16'd1;
       if (write_scratch)        scratch   = ring_write_data;
+
+      // Overflow flag, where an overflow wins over a clearing write
+      if (overflow)                                credit_overflow = 1;
+      else if (write_errors && ring_write_data[0]) credit_overflow = 0;
 
       // Input registers and phase
       phase        = !phase;

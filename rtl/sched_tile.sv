@@ -181,6 +181,7 @@ module sched_tile #(
   // ==========================================================================
 
   logic [5:0] credits;
+  logic       overflow;
 
   tile_extract #(
     .ENTRIES (ENTRIES)
@@ -195,6 +196,7 @@ module sched_tile #(
     .extract   (extract),
     .clear     (clear),
     .credits   (credits),
+    .overflow  (overflow),
     .deq_valid (deq_valid),
     .deq_tag   (deq_tag)
   );
@@ -212,6 +214,7 @@ module sched_tile #(
     .frame          (ring_in_data_q),
     .occupancy      (occupancy),
     .credits        (credits),
+    .overflow       (overflow),
     .inserted       (inserted),
     .extract        (extract),
     .ring_out_valid (ring_out_valid),

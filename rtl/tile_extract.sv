@@ -15,6 +15,7 @@ module tile_extract #(
   output logic                       extract,
   output logic [ENTRIES-1:0]         clear,
   output logic [5:0]                 credits,
+  output logic                       overflow,
   output logic                       deq_valid,
   output logic [11:0]                deq_tag
 );
@@ -38,6 +39,9 @@ module tile_extract #(
     for (int i = 0; i < ENTRIES; i++)
       tag_read = tag_read | (tag[i] & {12{clear[i]}});
   end
+
+  // A credit at the top of the count with no extraction is dropped
+  assign overflow = credit & ~extract & (credits == 6'd63);
 
   // Credit count
   always_ff @(posedge clk) begin

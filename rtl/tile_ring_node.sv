@@ -11,6 +11,7 @@ module tile_ring_node #(
   input  logic [31:0]                  frame,
   input  logic [$clog2(ENTRIES+1)-1:0] occupancy,
   input  logic [5:0]                   credits,
+  input  logic                         overflow,
   input  logic                         inserted,
   input  logic                         extract,
   output logic                         ring_out_valid,
@@ -23,6 +24,7 @@ module tile_ring_node #(
   localparam logic [3:0] DEQ_COUNT_ADDRESS = 4'h3;
   localparam logic [3:0] SCRATCH_ADDRESS   = 4'h4;
   localparam logic [3:0] ENTRIES_ADDRESS   = 4'h5;
+  localparam logic [3:0] ERRORS_ADDRESS    = 4'h6;
 
   localparam logic [1:0] PENDING  = 2'b00;
   localparam logic [1:0] EXECUTED = 2'b01;
@@ -40,6 +42,7 @@ module tile_ring_node #(
   logic [15:0] enq_count;
   logic [15:0] deq_count;
   logic [15:0] scratch;
+  logic        credit_overflow;
 
   // Frame fields
   assign write   = frame[31];
@@ -61,6 +64,7 @@ module tile_ring_node #(
       DEQ_COUNT_ADDRESS: read_value = deq_count;
       SCRATCH_ADDRESS:   read_value = scratch;
       ENTRIES_ADDRESS:   read_value = 16'(ENTRIES);
+      ERRORS_ADDRESS:    read_value = {15'd0, credit_overflow};
       default:           read_value = 16'd0;
     endcase
   end
@@ -95,6 +99,16 @@ module tile_ring_node #(
       if (store && address == SCRATCH_ADDRESS)
         scratch <= data;
     end
+  end
+
+  // Overflow flag, where an overflow wins over a clearing write
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      credit_overflow <= 1'b0;
+    else if (overflow)
+      credit_overflow <= 1'b1;
+    else if (store && address == ERRORS_ADDRESS && data[0])
+      credit_overflow <= 1'b0;
   end
 
   // Output register, zero between frames

@@ -158,9 +158,12 @@ module egress_sched_tb;
   bit [7:0]    credit_on_rise = 0;
   bit [7:0]    credit_while_not_ready = 0;
   bit          credit_over_limit = 0;
+  bit [7:0]    credit_past_limit = 0;
   int          credits_outstanding[LINKS];
   int          credit_cycles[LINKS][$];
   bit [7:0]    last_credit_ready = 0;
+  realtime     credit_ready_rise_time = 0;
+  int          credit_ready_rise_cycle = 0;
   bit [7:0]    last_deq_valid = 0;
 
   // records
@@ -345,13 +348,18 @@ module egress_sched_tb;
     // egress
     credit_ready_rise = deq_credit_ready & ~last_credit_ready;
     last_credit_ready = deq_credit_ready;
+    if (credit_ready_rise != 0) begin
+      credit_ready_rise_time  = $realtime - clk_period_ps / 2;
+      credit_ready_rise_cycle = cycle;
+    end
     for (int i = 0; i < LINKS; i++) begin
       bit want;
       want = credit_once[i]
           || (credit_on_rise[i] && credit_ready_rise[i])
           || (credit_period[i] != 0 && cycle % credit_period[i] == credit_phase[i]
               && random_range(1, 100) <= credit_probability);
-      if ((credits_outstanding[i] >= CREDIT_LIMIT && !credit_over_limit) || deq_credit_ready[i] !== 1'b1)
+      if ((credits_outstanding[i] >= CREDIT_LIMIT && !credit_over_limit && !credit_past_limit[i])
+          || deq_credit_ready[i] !== 1'b1)
         want = 0;
       if (credit_while_not_ready[i] && deq_credit_ready[i] !== 1'b1)
         want = 1;
@@ -397,6 +405,7 @@ module egress_sched_tb;
   // Ring driver
   // ===========================================================================
   ring_access    ring_raw[$];
+  realtime       ring_edge_time[$];
   ring_operation ring_operations[$];
   ring_operation ring_current;
   int            ring_reset_hold = 4;
@@ -453,6 +462,7 @@ module egress_sched_tb;
 
     ring_in_valid = offered != null;
     ring_in_data  = offered != null ? offered.request : random_word();
+    ring_edge_time.push_back($realtime + ring_period_ps / 2);
     ring.offer(ring_rst_n, offered);
   end
 
@@ -539,6 +549,15 @@ module egress_sched_tb;
 
   task automatic startup();
     bit [15:0] value;
+
+    // Descriptors left over from an earlier test in the same run would
+    // enter the tiles after the reset, so they are dropped before it.
+    for (int i = 0; i < LINKS; i++) begin
+      foreach (pending[i][k])
+        tag_reserved[i][pending[i][k].tag] = 0;
+      pending[i].delete();
+    end
+
     rst_n_request = 0;
     tick(12);
     rst_n_request = 1;
@@ -1193,13 +1212,6 @@ module egress_sched_tb;
     int role[LINKS][160];
     int order[4];
 
-    // Descriptors left over from an earlier test in the same run would take
-    // the first slots after the reset, so they are dropped before it.
-    for (int i = 0; i < LINKS; i++) begin
-      foreach (pending[i][k])
-        tag_reserved[i][pending[i][k].tag] = 0;
-      pending[i].delete();
-    end
     startup();
     ts_step            = 1;
     ts_jump            = 0;
@@ -1261,6 +1273,279 @@ module egress_sched_tb;
     stop_traffic();
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Credit overflow flag
+  // ---------------------------------------------------------------------------
+  // Credits past the egress limit into tiles that hold no descriptor
+  task automatic overflow_tiles(bit [7:0] links);
+    credit_past_limit = links;
+    for (int k = 0; k <= CREDIT_LIMIT + 1; k++) begin
+      credit_once = links;
+      tick();
+    end
+    credit_past_limit = 0;
+    tick(8);
+    for (int i = 0; i < LINKS; i++)
+      if (links[i] && (model.registers[i].state.errors_unknown || !model.registers[i].state.errors))
+        fail($sformatf("errors: no credit dropped at the limit in tile %0d", i));
+  endtask
+
+  task automatic expect_errors(bit [7:0] links);
+    for (int tile = 0; tile < LINKS; tile++)
+      ring_expect(tile, ADDRESS_ERRORS, 16'(links[tile]));
+  endtask
+
+  // Rising ring_clk edges from the last rise of deq_credit_ready to the one
+  // that takes the word of the ring cycle
+  function automatic int ring_edges_after_rise(int ring_cycle);
+    int edges;
+    edges = 0;
+    for (int k = ring_cycle; k >= 0 && ring_edge_time[k] > credit_ready_rise_time; k--)
+      edges++;
+    return edges;
+  endfunction
+
+  task automatic test_errors_ring();
+    bit [7:0] links;
+    links = 8'b0010_0100;
+    startup();
+    expect_errors(0);
+
+    // Set in two tiles, seen at address 0x6 only
+    overflow_tiles(links);
+    expect_errors(links);
+    for (int tile = 0; tile < LINKS; tile++) begin
+      ring_expect(tile, 4'h7, 0);
+      ring_expect(tile, 4'he, 0);
+    end
+    ring_expect(5, ADDRESS_CREDITS, 16'(CREDIT_LIMIT));
+
+    // Writes with bit 0 low leave the flag
+    ring_write(5, ADDRESS_ERRORS, 16'hfffe);
+    ring_write(2, ADDRESS_ERRORS, 16'h0000);
+    ring_write(5, 4'he, 16'hffff);
+    expect_errors(links);
+
+    // Clearing writes, one tile at a time
+    ring_write(5, ADDRESS_ERRORS, 16'h0001);
+    expect_errors(8'b0000_0100);
+    ring_write(2, ADDRESS_ERRORS, 16'hffff);
+    expect_errors(0);
+
+    // Set again at the limit
+    overflow_tiles(8'b0000_0100);
+    expect_errors(8'b0000_0100);
+    ring_write(2, ADDRESS_ERRORS, 16'h0001);
+    expect_errors(0);
+  endtask
+
+  task automatic test_errors_extract();
+    bit started[LINKS];
+    int lifts[LINKS];
+    int meets[LINKS];
+    startup();
+    for (int i = 0; i < LINKS; i++) begin
+      started[i] = 0;
+      lifts[i]   = 0;
+      meets[i]   = 0;
+      for (int k = 0; k < 100; k++)
+        void'(enqueue(i, 16'(random_word()), ts_now));
+    end
+    wait_quiet();
+    tick(8);
+
+    // A credit sent now reaches the tile's input register three cycles on,
+    // when the tile is in the other phase. Credits for phase-0 cycles each
+    // meet an extraction. The first of them finds a count of zero and the
+    // credits for phase-1 cycles lift the count to the limit, so the rest
+    // meet extractions at 63.
+    credit_past_limit = 8'hff;
+    for (int k = 0; k < 2 * (CREDIT_LIMIT + 24); k++) begin
+      for (int i = 0; i < LINKS; i++) begin
+        if (model.tiles[i].phase) begin
+          credit_once[i] = 1;
+          started[i]     = 1;
+        end else if (started[i] && lifts[i] < CREDIT_LIMIT - 1) begin
+          credit_once[i] = 1;
+          lifts[i]++;
+        end
+      end
+      tick();
+    end
+    credit_past_limit = 0;
+    tick(20);
+
+    for (int i = 0; i < LINKS; i++)
+      if (model.registers[i].limit_with_extract < 16)
+        fail($sformatf("errors_extract: %0d credits met an extraction at 63 in tile %0d",
+                       model.registers[i].limit_with_extract, i));
+    expect_errors(0);
+    wait_quiet();
+    tick(200);
+    expect_errors(0);
+  endtask
+
+  task automatic test_errors_resets();
+    bit [7:0] links;
+    links = 8'b1000_0010;
+    startup();
+    overflow_tiles(links);
+    expect_errors(links);
+
+    // traffic with background accesses of every register
+    send_low        = -8;
+    send_high       = 40;
+    auto_enqueue    = 8'hff;
+    ring_background = 1;
+    for (int i = 0; i < LINKS; i++) begin
+      credit_period[i] = 2;
+      credit_phase[i]  = i % 2;
+    end
+    tick(150);
+
+    // ring reset alone
+    ring_reset_hold = 3;
+    tick(120);
+    ring_idle();
+    expect_errors(links);
+
+    // core reset alone
+    ring_background = 1;
+    tick(100);
+    core_reset(30);
+    tick(150);
+    ring_idle();
+    expect_errors(0);
+    stop_traffic();
+    wait_quiet();
+  endtask
+
+  task automatic test_errors_first_access();
+    ring_operation operation;
+    ring_access    early;
+    ring_access    first;
+    int            edges;
+    int            tile;
+
+    startup();
+    for (int round = 0; round < 3; round++) begin
+      tile = 6 - 3 * round;
+
+      // core reset, with the read repeated until the core is ready
+      overflow_tiles(8'(1 << tile));
+      ring_expect(tile, ADDRESS_ERRORS, 1);
+      ring_settle();
+      rst_n_request  = 0;
+      tick(20 + 7 * round);
+      credit_on_rise = 8'(1 << tile);
+      operation      = ring_start(0, tile, ADDRESS_ERRORS, 16'hffff);
+      rst_n_request  = 1;
+      ring_wait(operation);
+      credit_on_rise = 0;
+      // deq_credit_ready and the core-ready level rise at one clk edge, and
+      // the ring side sees the level two ring edges later, so the word taken
+      // at the third ring edge is the first that can execute.
+      edges = ring_edges_after_rise(operation.attempt.take_ring_cycle);
+      if (operation.data !== 16'h0000)
+        fail($sformatf("errors_first_access: ERRORS of tile %0d read %h after a core reset", tile, operation.data));
+      if (edges != 3)
+        fail($sformatf("errors_first_access: read executed at ring edge %0d after the core became ready, not 3",
+                       edges));
+      if (last_credit_cycle[tile] != credit_ready_rise_cycle)
+        fail($sformatf("errors_first_access: credit of link %0d taken in cycle %0d, not %0d", tile,
+                       last_credit_cycle[tile], credit_ready_rise_cycle));
+      ring_expect(tile, ADDRESS_CREDITS, 1);
+
+      // ring reset, with a word in the last ignored ring cycle and one in the first taken
+      overflow_tiles(8'(1 << tile));
+      ring_expect(tile, ADDRESS_ERRORS, 1);
+      ring_settle();
+      ring_reset_hold = 1 + round;
+      for (int k = 0; k < ring_reset_hold + 1; k++)
+        ring_raw.push_back(null);
+      early = ring_send_raw(ring_request(1, tile, ADDRESS_ERRORS, 16'h0001));
+      first = ring_send_raw(ring_request(round == 2, tile, ADDRESS_ERRORS, round == 2 ? 16'h0001 : 16'h0000));
+      ring_idle();
+      if (early.state != ACCESS_IGNORED)
+        fail($sformatf("errors_first_access: word before the first ring cycle ended as %s", early.state.name()));
+      if (first.state != ACCESS_EXECUTED)
+        fail($sformatf("errors_first_access: word in the first ring cycle ended as %s", first.state.name()));
+      else if (round != 2 && first.data !== 16'h0001)
+        fail($sformatf("errors_first_access: ERRORS of tile %0d read %h after a ring reset", tile, first.data));
+      ring_expect(tile, ADDRESS_ERRORS, round == 2 ? 16'h0000 : 16'h0001);
+    end
+  endtask
+
+  task automatic test_errors_reset_write();
+    ring_access access;
+    int         trip;
+    int         start;
+    int         kept;
+    int         cleared;
+    int         tile;
+    bit [15:0]  value;
+
+    startup();
+
+    // ring cycles from a write to its executed reply
+    overflow_tiles(8'h01);
+    ring_settle();
+    access = ring_send_raw(ring_request(1, 0, ADDRESS_ERRORS, 16'h0001));
+    start  = ring.ring_cycle;
+    while (access.state != ACCESS_EXECUTED && ring.ring_cycle < start + 40)
+      tick();
+    trip = ring.ring_cycle - start;
+    $display("clearing write answered after %0d ring cycles", trip);
+    ring_expect(0, ADDRESS_ERRORS, 0);
+
+    // core reset during the write. The last start leaves the ring side time
+    // to see the reset before the acknowledge would come.
+    for (int delay = 0; delay < 4 * trip - 8; delay += 3) begin
+      tile = delay % LINKS;
+      overflow_tiles(8'(1 << tile));
+      ring_settle();
+      access = ring_send_raw(ring_request(1, tile, ADDRESS_ERRORS, 16'h0001));
+      ring_wait_cycles(1);
+      tick(delay);
+      core_reset(40);
+      ring_idle();
+      if (access.state != ACCESS_NOT_EXECUTED)
+        fail($sformatf("errors_reset_write: write before a core reset %0d cycles on ended as %s",
+                       delay, access.state.name()));
+      ring_expect(tile, ADDRESS_ERRORS, 0);
+      overflow_tiles(8'(1 << tile));
+      ring_expect(tile, ADDRESS_ERRORS, 1);
+      ring_write(tile, ADDRESS_ERRORS, 16'h0001);
+      ring_expect(tile, ADDRESS_ERRORS, 0);
+    end
+
+    // ring reset during the write
+    kept    = 0;
+    cleared = 0;
+    for (int delay = 0; delay < trip - 4; delay++) begin
+      tile = (3 * delay) % LINKS;
+      overflow_tiles(8'(1 << tile));
+      ring_settle();
+      access = ring_send_raw(ring_request(1, tile, ADDRESS_ERRORS, 16'h0001));
+      ring_wait_cycles(1 + delay);
+      ring_reset_hold = 2;
+      ring_idle();
+      if (access.state != ACCESS_LOST)
+        fail($sformatf("errors_reset_write: write before a ring reset %0d ring cycles on ended as %s",
+                       delay, access.state.name()));
+      ring_read(tile, ADDRESS_ERRORS, value);
+      if (value == 16'h0000)
+        cleared++;
+      else
+        kept++;
+      overflow_tiles(8'(1 << tile));
+      ring_expect(tile, ADDRESS_ERRORS, 1);
+      ring_write(tile, ADDRESS_ERRORS, 16'h0001);
+      ring_expect(tile, ADDRESS_ERRORS, 0);
+    end
+    $display("ring reset during a clearing write: %0d kept, %0d cleared", kept, cleared);
+  endtask
+
   // ===========================================================================
   // Run
   // ===========================================================================
@@ -1290,6 +1575,11 @@ module egress_sched_tb;
       "credit_edges": test_credit_edges();
       "random":       test_random();
       "group_sweep":  test_group_sweep();
+      "errors_ring":         test_errors_ring();
+      "errors_extract":      test_errors_extract();
+      "errors_resets":       test_errors_resets();
+      "errors_first_access": test_errors_first_access();
+      "errors_reset_write":  test_errors_reset_write();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask

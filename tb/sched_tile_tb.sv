@@ -96,6 +96,7 @@ module sched_tile_tb;
   int          next_tag;
   int          present_tag_q;
   int          tags_seen;
+  int          tags_earlier;
   int          last_tag;
   int          last_tag_cycle;
   int          tag_cycles[$];
@@ -1066,6 +1067,253 @@ module sched_tile_tb;
   endtask
 
   // ==========================================================================
+  // errors_*
+  // ==========================================================================
+
+  // Credits into the emptied tile until one is dropped at the limit
+  task automatic force_overflow();
+    int guard;
+    drain(400);
+    guard = 0;
+    while (!model.credit_overflow && guard < 2 * CREDIT_MAX) begin
+      stim.deq_credit = 1'b1;
+      step();
+      guard++;
+    end
+    idle(2);
+    check(model.credit_overflow, "no credit dropped at the limit");
+  endtask
+
+  // Credits into the empty tile up to the limit
+  task automatic credits_to_limit();
+    credits(CREDIT_MAX - model.credits, 1);
+    idle(2);
+    check(model.credits == CREDIT_MAX, "credit count not at the limit");
+  endtask
+
+  // A winner stands fresh in the next cycle, so a credit sent now meets it
+  function automatic bit extract_ahead();
+    return model.phase && model.result_busy && model.result_found;
+  endfunction
+
+  task automatic test_errors_clear();
+    logic [31:0] reply;
+
+    // Limit reached without an overflow
+    expect_register(REG_ERRORS, 0);
+    credits_to_limit();
+    expect_register(REG_CREDITS, CREDIT_MAX);
+    expect_register(REG_ERRORS, 0);
+
+    // One credit more
+    credits(1, 1);
+    idle(1);
+    check(model.credit_overflow, "no overflow at the limit");
+    expect_register(REG_ERRORS, 1);
+    expect_register(REG_CREDITS, CREDIT_MAX);
+
+    // Writes with bit 0 low leave the flag
+    ring_write(REG_ERRORS, 16'hFFFE);
+    expect_register(REG_ERRORS, 1);
+    ring_write(REG_ERRORS, 16'h0000);
+    expect_register(REG_ERRORS, 1);
+    idle(20);
+    expect_register(REG_ERRORS, 1);
+
+    // Clearing write
+    ring_access(frame(1, 0, REG_ERRORS, STATUS_PENDING, 16'h0001), reply);
+    check(reply === frame(1, 0, REG_ERRORS, STATUS_EXECUTED, 16'h0001), $sformatf("clearing write reply %08h", reply));
+    expect_register(REG_ERRORS, 0);
+    idle(20);
+    expect_register(REG_ERRORS, 0);
+
+    // Set again, cleared by a write of all ones
+    credits(3, 2);
+    idle(1);
+    expect_register(REG_ERRORS, 1);
+    ring_write(REG_ERRORS, 16'hFFFF);
+    expect_register(REG_ERRORS, 0);
+    expect_register(REG_CREDITS, CREDIT_MAX);
+  endtask
+
+  task automatic test_errors_meet_write();
+    logic [31:0] reply;
+
+    credits_to_limit();
+
+    // Overflow and clearing write in one cycle, first with the flag clear,
+    // then with it set
+    for (int k = 0; k < 2; k++) begin
+      check(model.credit_overflow == k[0], "flag not as expected before the write");
+      stim.deq_credit    = 1'b1;
+      stim.ring_in_valid = 1'b1;
+      stim.ring_in_data  = frame(1, 0, REG_ERRORS, STATUS_PENDING, 16'h0001);
+      step();
+      check(model.credit_q && model.ring_valid_q && model.credits == CREDIT_MAX && model.occupancy == 0,
+            "credit and write not in the input registers together");
+      step();
+      check(model.overflow, "no overflow in the cycle of the write");
+      reply = ring_out_data;
+      check(ring_out_valid === 1'b1 && reply === frame(1, 0, REG_ERRORS, STATUS_EXECUTED, 16'h0001),
+            $sformatf("clearing write reply %08h", reply));
+      expect_register(REG_ERRORS, 1);
+    end
+
+    // Write one cycle after the overflow
+    stim.deq_credit = 1'b1;
+    step();
+    stim.ring_in_valid = 1'b1;
+    stim.ring_in_data  = frame(1, 0, REG_ERRORS, STATUS_PENDING, 16'h0001);
+    step();
+    check(model.overflow, "no overflow before the write");
+    step();
+    expect_register(REG_ERRORS, 0);
+
+    // Write one cycle before the overflow
+    stim.ring_in_valid = 1'b1;
+    stim.ring_in_data  = frame(1, 0, REG_ERRORS, STATUS_PENDING, 16'h0001);
+    step();
+    stim.deq_credit = 1'b1;
+    step();
+    step();
+    check(model.overflow, "no overflow after the write");
+    expect_register(REG_ERRORS, 1);
+  endtask
+
+  task automatic test_errors_extract();
+    int          tag;
+    int          meets;
+    int          start;
+    logic [15:0] send;
+
+    credits_to_limit();
+
+    // Entries not yet due, so the count stays at the limit
+    send = now_ts + 16'd400;
+    for (int i = 0; i < 24; i++) enqueue(16'($urandom), send, 1'b0, tag);
+    idle(4);
+    check(model.credits == CREDIT_MAX, "credit count left the limit");
+    expect_register(REG_ERRORS, 0);
+
+    // Every extraction meets a credit at the limit, with ERRORS read in every cycle
+    now_ts = send;
+    meets  = 0;
+    start  = cycle;
+    while (live.size() > 0 && cycle - start < 200) begin
+      if (extract_ahead()) begin
+        stim.deq_credit = 1'b1;
+        if (model.credits == CREDIT_MAX) meets++;
+      end
+      stim.ring_in_valid = 1'b1;
+      stim.ring_in_data  = frame(0, 0, REG_ERRORS, STATUS_PENDING, '0);
+      step();
+      check(!model.overflow, "credit with an extraction taken as an overflow");
+    end
+    idle(4);
+    expect_drained();
+    check(meets == 24, $sformatf("%0d of 24 extractions met a credit at the limit", meets));
+    expect_register(REG_CREDITS, CREDIT_MAX);
+    expect_register(REG_ERRORS, 0);
+
+    // The same credit without an extraction
+    credits(1, 1);
+    idle(1);
+    expect_register(REG_ERRORS, 1);
+  endtask
+
+  task automatic test_errors_read();
+    logic [31:0] reply;
+
+    for (int k = 0; k < 3; k++) begin
+      credits_to_limit();
+      if (k > 0) ring_write(REG_ERRORS, 16'h0001);
+      expect_register(REG_ERRORS, 0);
+
+      // Reads in the cycle of the overflow and in the one after
+      stim.deq_credit    = 1'b1;
+      stim.ring_in_valid = 1'b1;
+      stim.ring_in_data  = frame(0, 0, REG_ERRORS, STATUS_PENDING, 16'h5555);
+      step();
+      stim.ring_in_valid = 1'b1;
+      stim.ring_in_data  = frame(0, 0, REG_ERRORS, STATUS_PENDING, 16'h5555);
+      step();
+      check(model.overflow, "no overflow in the cycle of the read");
+      reply = ring_out_data;
+      check(ring_out_valid === 1'b1 && reply === frame(0, 0, REG_ERRORS, STATUS_EXECUTED, 16'h0000),
+            $sformatf("read in the cycle of the overflow replied %08h", reply));
+      step();
+      reply = ring_out_data;
+      check(ring_out_valid === 1'b1 && reply === frame(0, 0, REG_ERRORS, STATUS_EXECUTED, 16'h0001),
+            $sformatf("read in the cycle after the overflow replied %08h", reply));
+      idle(k);
+    end
+  endtask
+
+  task automatic test_errors_reset();
+    int lengths[3] = '{1, 2, 4};
+    int tag;
+
+    foreach (lengths[k]) begin
+      force_overflow();
+      expect_register(REG_ERRORS, 1);
+      traffic(80 + 9 * k);
+      check(model.credit_overflow, "flag lost in traffic");
+
+      // Reset with traffic going on
+      rst_level = 1'b0;
+      for (int i = 0; i < lengths[k] + 1; i++) begin
+        if (i == lengths[k]) rst_level = 1'b1;
+        if (ready_rule()) tag = present(16'($urandom), now_ts, 1'($urandom));
+        stim.deq_credit    = 1'b1;
+        stim.ring_in_valid = 1'b1;
+        stim.ring_in_data  = frame(0, 0, REG_ERRORS, STATUS_PENDING, '0);
+        step();
+      end
+      check(!model.credit_overflow, "flag kept by the model across reset");
+
+      // Traffic again, without credits past the limit
+      for (int i = 0; i < 60; i++) begin
+        if (ready_rule() && i % 3 == 0) tag = present(16'($urandom), now_ts, 1'b0);
+        if (i % 4 == 0) stim.deq_credit = 1'b1;
+        step();
+      end
+      expect_register(REG_ERRORS, 0);
+    end
+    drain(300);
+    expect_drained();
+  endtask
+
+  task automatic test_errors_after_reset();
+    int          lengths[4] = '{1, 2, 3, 5};
+    logic [31:0] request;
+    logic [31:0] reply;
+
+    foreach (lengths[k]) begin
+      force_overflow();
+      expect_register(REG_ERRORS, 1);
+
+      // Frames in the reset cycles are ignored
+      rst_level = 1'b0;
+      for (int i = 0; i < lengths[k] + 1; i++) begin
+        if (i == lengths[k]) rst_level = 1'b1;
+        stim.deq_credit    = 1'b1;
+        stim.ring_in_valid = 1'b1;
+        stim.ring_in_data  = frame(0, 0, REG_ERRORS, STATUS_PENDING, '0);
+        step();
+      end
+
+      // Read, or clearing write, in the first cycle after reset
+      request = frame(k[0], 0, REG_ERRORS, STATUS_PENDING, k[0] ? 16'h0001 : 16'h1234);
+      stim.deq_credit = 1'b1;
+      ring_access(request, reply);
+      check(reply === frame(k[0], 0, REG_ERRORS, STATUS_EXECUTED, k[0] ? 16'h0001 : 16'h0000),
+            $sformatf("ERRORS access in the first cycle after reset replied %08h", reply));
+      expect_register(REG_ERRORS, 0);
+      expect_register(REG_CREDITS, 1);
+    end
+  endtask
+
+  // ==========================================================================
   // random
   // ==========================================================================
 
@@ -1115,6 +1363,44 @@ module sched_tile_tb;
   // Run
   // ==========================================================================
 
+  task automatic run_test(string name);
+    case (name)
+      "workload":           test_workload();
+      "idle_gaps":          test_idle_gaps();
+      "credit_empty":       test_credit_empty();
+      "equal_ranks":        test_equal_ranks();
+      "late_credit":        test_late_credit();
+      "time_wrap":          test_time_wrap();
+      "credit_limits":      test_credit_limits();
+      "ring":               test_ring();
+      "reset":              test_reset();
+      "random":             test_random();
+      "errors_clear":       test_errors_clear();
+      "errors_meet_write":  test_errors_meet_write();
+      "errors_extract":     test_errors_extract();
+      "errors_read":        test_errors_read();
+      "errors_reset":       test_errors_reset();
+      "errors_after_reset": test_errors_after_reset();
+      default:              fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // A test after the first in a run starts from a core reset, like the one
+  // at the end of the bootstrap, and with the tag records cleared.
+  task automatic restart(string name);
+    idle(4);
+    $display("test %s from cycle %0d", name, cycle);
+    tile_reset(3);
+    tags_earlier  += tags_seen;
+    tags_seen      = 0;
+    last_tag       = -1;
+    last_tag_cycle = -1;
+    wait_max       = 0;
+    reuse_count    = 0;
+    ts_step        = 16'd1;
+    tag_cycles.delete();
+  endtask
+
   initial begin
     checking            = 1'b0;
     errors              = 0;
@@ -1124,6 +1410,7 @@ module sched_tile_tb;
     ts_step             = 16'd1;
     next_tag            = 0;
     tags_seen           = 0;
+    tags_earlier        = 0;
     last_tag            = -1;
     last_tag_cycle      = -1;
     wait_max            = 0;
@@ -1144,22 +1431,20 @@ module sched_tile_tb;
     @(negedge clk);
     bootstrap();
 
-    case (test)
-      "workload":      test_workload();
-      "idle_gaps":     test_idle_gaps();
-      "credit_empty":  test_credit_empty();
-      "equal_ranks":   test_equal_ranks();
-      "late_credit":   test_late_credit();
-      "time_wrap":     test_time_wrap();
-      "credit_limits": test_credit_limits();
-      "ring":          test_ring();
-      "reset":         test_reset();
-      "random":        test_random();
-      default:         fail($sformatf("unknown test %s", test));
-    endcase
+    // A run may list several tests, separated by commas
+    begin
+      int start;
+      start = 0;
+      for (int k = 0; k <= test.len(); k++)
+        if (k == test.len() || test[k] == ",") begin
+          if (start > 0) restart(test.substr(start, k - 1));
+          run_test(test.substr(start, k - 1));
+          start = k + 1;
+        end
+    end
 
     idle(4);
-    $display("%0d cycles, %0d tags", cycle, tags_seen);
+    $display("%0d cycles, %0d tags", cycle, tags_earlier + tags_seen);
     if (errors > 0) $display("BENCH FAIL %0d errors", errors);
     else $display("BENCH PASS");
     $finish;
