@@ -54,14 +54,14 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=ring",
+      "+test=errors_resets,core_reset",
+      "+test=errors_reset_write,ring_reset",
+      "+test=ring,errors_ring,errors_first_access",
       "+test=idle_gaps",
       "+test=credit_empty",
       "+test=equal_ranks",
       "+test=long_wait",
-      "+test=credit_edges",
+      "+test=credit_edges,errors_extract",
       "+test=random,group_sweep +seed=1",
       "+test=random +seed=2"
     ]

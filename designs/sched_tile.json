@@ -38,9 +38,9 @@
       "+test=equal_ranks",
       "+test=late_credit",
       "+test=time_wrap",
-      "+test=credit_limits",
-      "+test=ring",
-      "+test=reset",
+      "+test=credit_limits,errors_extract",
+      "+test=ring,errors_clear,errors_meet_write,errors_read",
+      "+test=reset,errors_reset,errors_after_reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"
