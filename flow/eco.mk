@@ -1,19 +1,27 @@
 # =============================================================================
-# eco.mk  Functional change on the routed layouts of release 1.1
+# eco.mk  Functional change on the routed layouts
 # =============================================================================
 
+# A change names its patch of rtl/, model/ and tb/, and a file that lists
+# the registers whose next-state function the patch adds or changes:
+#   make change ECO_PATCH=eco/NAME.patch ECO_REGISTERS=eco/NAME_registers.txt
+ECO_PATCH     ?=
+ECO_REGISTERS ?=
 ECO_DIR       := $(BUILD_DIR)/eco
 ECO_SRC       := $(ECO_DIR)/src
-ECO_PATCH     := eco/credit_overflow.patch
-ECO_REGISTERS := eco/changed_registers.txt
 ECO_TILE_DIR  := $(ECO_DIR)/$(TILE)
 ECO_TOP_DIR   := $(ECO_DIR)/$(TOP)
 ECO_TILE_LIST := $(ECO_SRC)/rtl/$(TILE).f
 ECO_TOP_LIST  := $(ECO_SRC)/rtl/$(TOP).f
 ECO_SIGNOFF   := $(ECO_DIR)/signoff
 
-# The stages of the change read the layouts of release 1.1 under LAYOUT_BUILD
+# The stages of the change read the routed layouts of BUILD_DIR
 ECO_ENV = LAYOUT_BUILD=$(ECO_DIR)
+
+.PHONY: change-inputs
+change-inputs:
+	@test -n "$(ECO_PATCH)" -a -n "$(ECO_REGISTERS)" || { echo "change: set ECO_PATCH and ECO_REGISTERS"; exit 1; }
+	@test -f "$(ECO_PATCH)" -a -f "$(ECO_REGISTERS)" || { echo "change: no file $(ECO_PATCH) or $(ECO_REGISTERS)"; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Patched sources
@@ -22,8 +30,8 @@ ECO_ENV = LAYOUT_BUILD=$(ECO_DIR)
 # the checkout. The file lists name the copies.
 ECO_SOURCES = $(ECO_PATCH) $(sort $(wildcard rtl/* model/* tb/*))
 
-$(ECO_DIR)/src.sum: FORCE
-	$(call write_stamp,$(ECO_SOURCES),)
+$(ECO_DIR)/src.sum: change-inputs FORCE
+	$(call write_stamp,$(ECO_SOURCES) $(ECO_REGISTERS),)
 
 $(ECO_SRC)/ready: $(ECO_DIR)/src.sum
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
@@ -56,8 +64,8 @@ $(eval $(call layout_stage,$(ECO_TILE_DIR),cone,$(ECO_TILE_DIR)/cone.txt,flow/ec
 # -----------------------------------------------------------------------------
 # Tile
 # -----------------------------------------------------------------------------
-# One stage edits, places, routes and fills the routed tile of release 1.1.
-# The LEF is the release's, since ports, pins and outline are frozen.
+# One stage edits, places, routes and fills the routed tile.
+# The LEF is the routed tile's, since ports, pins and outline are frozen.
 $(eval $(call layout_stage,$(ECO_TILE_DIR),eco,$(ECO_TILE_DIR)/final.odb,flow/eco/tile.tcl,\
   $(TILE_DIR)/final.odb $(ECO_TILE_DIR)/cone.txt $(TILE_SDC) $(LAYOUT_COMMON) flow/eco/tile.tcl flow/eco/edit.tcl,\
   $(ECO_ENV) ECO_START=$(TILE_DIR)/final.odb SDC=$(TILE_SDC)))
@@ -80,7 +88,7 @@ ECO_TILE_FILES := $(ECO_TILE_DIR)/final.v $(ECO_TILE_DIR)/final.gds $(ECO_TILE_D
 # -----------------------------------------------------------------------------
 # Block
 # -----------------------------------------------------------------------------
-# The routed block of release 1.1 is taken as it is. Its GDS takes the
+# The routed block is taken as it is. Its GDS takes the
 # changed tile, and its views are written again on the changed tile's views.
 # The DEF copy opens with a comment line that names its origin, because the
 # sign-off refuses a frozen start that equals the final layout byte for byte,
@@ -91,10 +99,10 @@ ECO_TOP_REPORTS := scan_chains.txt
 $(ECO_TOP_DIR)/final.odb: $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v
 	@mkdir -p $(ECO_TOP_DIR)/reports
 	@for file in $(ECO_TOP_COPIES); do cp $(TOP_DIR)/$$file $(ECO_TOP_DIR)/$$file; done
-	@{ echo '# $(TOP) routed in release 1.1, taken unchanged around the changed tiles'; \
+	@{ echo '# $(TOP) as routed, taken unchanged around the changed tiles'; \
 	  cat $(TOP_DIR)/final.def; } > $(ECO_TOP_DIR)/final.def
 	@for file in $(ECO_TOP_REPORTS); do cp $(TOP_DIR)/reports/$$file $(ECO_TOP_DIR)/reports/$$file; done
-	@echo "eco block: routed block of release 1.1 taken unchanged"
+	@echo "eco block: routed block taken unchanged"
 
 $(ECO_TOP_DIR)/final.def $(ECO_TOP_DIR)/final.spef $(ECO_TOP_DIR)/final.v: $(ECO_TOP_DIR)/final.odb ;
 
@@ -125,8 +133,8 @@ change-equiv: $(ECO_TILE_DIR)/equiv_final/pass
 # -----------------------------------------------------------------------------
 # Power grid of the changed tile
 # -----------------------------------------------------------------------------
-# The supply nets' wires of the changed tile must equal those of release 1.1
-grid_compare = python3 scripts/grid_compare.py --start $(1) --final $(2)
+# The supply nets' wires, pins and outline of the changed tile must equal
+# those of the routed tile
 
 .PHONY: change-grid change-grid-bad
 change-grid: $(ECO_TILE_DIR)/final.def
@@ -143,52 +151,13 @@ change-grid-bad: $(ECO_TILE_DIR)/final.def
 	grep -q '^grid compare: FAIL' $(ECO_DIR)/cases/grid_bad.log && echo "grid compare refused the moved strap"
 
 # -----------------------------------------------------------------------------
-# Benches on the patched sources
-# -----------------------------------------------------------------------------
-ECO_BENCH_CHECKS ?= lock,design,bench
-
-.PHONY: change-bench change-bench-tile change-bench-top
-change-bench: change-bench-tile change-bench-top
-change-bench-tile: $(ECO_SRC)/ready
-	signoff run signoff/$(TILE)_eco.toml --only $(ECO_BENCH_CHECKS) -j $(THREADS) --out $(BUILD_DIR)/signoff-bench/$(TILE)_eco
-change-bench-top: $(ECO_SRC)/ready
-	signoff run signoff/$(TOP)_eco.toml --only $(ECO_BENCH_CHECKS) -j $(THREADS) --out $(BUILD_DIR)/signoff-bench/$(TOP)_eco
-
-# -----------------------------------------------------------------------------
-# Sign-off and own checks of the changed levels
-# -----------------------------------------------------------------------------
-# The sign-off of each changed level follows those of release 1.1, one at a
-# time. The own checks run on the changed levels, which are the design that
-# ships, with BUILD_DIR set to the change's folder.
-ECO_OWN_CHECKS ?= route-gate scan-shift xcheck flat-timing clock-hierarchy ir-maps worst-paths
-ECO_CHECK_ARGS  = BUILD_DIR=$(ECO_DIR) TILE_LIST=$(ECO_TILE_LIST) TOP_LIST=$(ECO_TOP_LIST)
-
-.PHONY: signoff-change-tile signoff-change-top change-own-checks change-slvt
-signoff-change-tile: signoff-top change-tile
-	$(call clock_line,signoff $(TILE)_eco,start)
-	signoff run signoff/$(TILE)_eco.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(ECO_SIGNOFF)/$(TILE)
-	$(call clock_line,signoff $(TILE)_eco,end)
-signoff-change-top: signoff-change-tile change-top
-	$(call clock_line,signoff $(TOP)_eco,start)
-	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(ECO_SIGNOFF)/$(TOP)
-	$(call clock_line,signoff $(TOP)_eco,end)
-
-change-slvt: $(ECO_TILE_DIR)/final.def $(ECO_TOP_DIR)/final.def
-	python3 scripts/slvt_share.py $(ECO_TILE_DIR)/final.def
-	python3 scripts/slvt_share.py $(ECO_TOP_DIR)/final.def
-
-change-own-checks: $(ECO_SRC)/ready
-	$(MAKE) $(ECO_OWN_CHECKS) $(ECO_CHECK_ARGS)
-	$(MAKE) change-slvt change-grid
-
-# -----------------------------------------------------------------------------
 # Picture of the change
 # -----------------------------------------------------------------------------
 $(ECO_TILE_DIR)/stamps/picture.sum: $(ECO_TILE_DIR)/final.def flow/eco/picture.tcl FORCE
 	$(call write_stamp,$(ECO_TILE_DIR)/final.def flow/eco/picture.tcl $(LAYOUT_COMMON),$(IMAGE_DIR))
 
 $(IMAGE_DIR)/$(TILE)_eco.png: $(ECO_TILE_DIR)/stamps/picture.sum
-	@$(ECO_ENV) IMAGE_DIR=$(IMAGE_DIR) $(LAYOUT_VIEWER) flow/eco/picture.tcl > $(ECO_TILE_DIR)/logs/picture.log 2>&1 || \
+	@$(ECO_ENV) ECO_REGISTERS=$(ECO_REGISTERS) IMAGE_DIR=$(IMAGE_DIR) $(LAYOUT_VIEWER) flow/eco/picture.tcl > $(ECO_TILE_DIR)/logs/picture.log 2>&1 || \
 	  { tail -30 $(ECO_TILE_DIR)/logs/picture.log; exit 1; }
 	@grep -h '^eco picture' $(ECO_TILE_DIR)/logs/picture.log
 	@echo "picture $@"

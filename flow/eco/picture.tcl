@@ -17,11 +17,28 @@ read_def $dir/final.def
 #------------------------------------------------------------------------------
 # Cells of the change
 #------------------------------------------------------------------------------
-# The new cells are those named eco_*, and the new flop keeps the name of
+# The new cells are those named eco_*, and a new flop keeps the name of
 # its register. Their box, with a margin, is the picture's area.
+set registers {}
+set handle [open [env_or ECO_REGISTERS {}]]
+foreach line [split [read $handle] "\n"] {
+  set line [string trim [regsub {#.*} $line {}]]
+  if {$line ne {}} {
+    lappend registers $line
+  }
+}
+close $handle
+
 set changed {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match eco_* [$inst getName]] || [string match *credit_overflow* [$inst getName]]} {
+  set name [$inst getName]
+  set match [string match eco_* $name]
+  foreach register $registers {
+    if {[string first $register $name] >= 0} {
+      set match 1
+    }
+  }
+  if {$match} {
     lappend changed $inst
   }
 }
