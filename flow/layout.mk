@@ -258,6 +258,51 @@ floorplan-check-bad:
 	fi
 
 # -----------------------------------------------------------------------------
+# Comparison with the layouts held by the chip top
+# -----------------------------------------------------------------------------
+# Release 1.1 fixed the outline, pins, tile arrangement and power grid that
+# the chip top holds. Its levels are laid out again from its own commit, and
+# the routed levels here must keep their supply wires, pins, pin order and
+# outline, and the block its tile placements.
+grid_compare = python3 scripts/grid_compare.py --start $(1) --final $(2)
+
+RELEASE_BASE     ?= 9f139c4
+RELEASE_BASE_DIR ?= $(BUILD_DIR)/release-base
+RELEASE_BASE_OUT  = $(RELEASE_BASE_DIR)/src/build
+
+$(RELEASE_BASE_DIR).sum: FORCE
+	$(call write_stamp,,$(RELEASE_BASE) $(THREADS))
+
+$(RELEASE_BASE_DIR)/ready: $(RELEASE_BASE_DIR).sum
+	@rm -rf $(RELEASE_BASE_DIR) && mkdir -p $(RELEASE_BASE_DIR)/src
+	git archive $(RELEASE_BASE) | tar -x -C $(RELEASE_BASE_DIR)/src
+	$(MAKE) -C $(RELEASE_BASE_DIR)/src layout THREADS=$(THREADS) > $(RELEASE_BASE_DIR)/layout.log 2>&1 || \
+	  { tail -20 $(RELEASE_BASE_DIR)/layout.log; exit 1; }
+	@echo $(RELEASE_BASE) > $@
+
+.PHONY: release-compare release-compare-bad
+release-compare: $(RELEASE_BASE_DIR)/ready $(TILE_DIR)/final.def $(TOP_DIR)/final.def
+	@echo "$(TILE) against release 1.1 ($(RELEASE_BASE))"
+	@$(call grid_compare,$(RELEASE_BASE_OUT)/$(TILE)/final.def,$(TILE_DIR)/final.def)
+	@echo "$(TOP) against release 1.1 ($(RELEASE_BASE))"
+	@$(call grid_compare,$(RELEASE_BASE_OUT)/$(TOP)/final.def,$(TOP_DIR)/final.def) --instances 'u_tile_?'
+
+# Copies of the routed tile with one VDD strap or one signal pin moved by one
+# grid step must each be refused
+release-compare-bad: $(RELEASE_BASE_DIR)/ready $(TILE_DIR)/final.def
+	@mkdir -p $(BUILD_DIR)/cases
+	@for case in move_strap move_pin; do \
+	  python3 tests/cases/grid_compare_bad/$$case.py $(TILE_DIR)/final.def $(BUILD_DIR)/cases/$$case.def || exit 1; \
+	  if $(call grid_compare,$(RELEASE_BASE_OUT)/$(TILE)/final.def,$(BUILD_DIR)/cases/$$case.def) \
+	      > $(BUILD_DIR)/cases/release_compare_$$case.log 2>&1; then \
+	    cat $(BUILD_DIR)/cases/release_compare_$$case.log; echo "grid compare passed the case $$case"; exit 1; \
+	  fi; \
+	  cat $(BUILD_DIR)/cases/release_compare_$$case.log; \
+	  grep -q '^grid compare: FAIL' $(BUILD_DIR)/cases/release_compare_$$case.log || exit 1; \
+	  echo "grid compare refused the case $$case"; \
+	done
+
+# -----------------------------------------------------------------------------
 # Hold paths from the block's inputs
 # -----------------------------------------------------------------------------
 # The routed block on its own extraction at the fast corner, unless TRACE_DB,
