@@ -160,6 +160,42 @@ lint:
 	$(LINT) --top-module $(TOP) $(SIM_MODELS) $(TILE_RTL) $(TOP_RTL)
 
 # -----------------------------------------------------------------------------
+# Benches at another clock period
+# -----------------------------------------------------------------------------
+# Every run of a level's bench, as the sign-off lists it, with +period_ns
+# last. The faster speed grade runs the benches at 0.769 ns.
+BENCH_PERIOD_NS  ?= 0.769
+BENCH_PERIOD_DIR ?= $(BUILD_DIR)/bench-period
+
+bench_runs = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' designs/$(1).json
+
+# $(call bench_period,LEVEL,FILE_LISTS)
+define bench_period
+	@rm -rf $(BENCH_PERIOD_DIR)/$(1) && mkdir -p $(BENCH_PERIOD_DIR)/$(1)
+	@python3 scripts/cell_models.py --models $(KIT_CELL_DIR) --out $(BENCH_PERIOD_DIR)/$(1)/cells.v rtl/cell_clock_gate.sv
+	@$(call verilate_command,$(BENCH_PERIOD_DIR)/$(1)/obj,$(2),$(KIT_CELL_MODELS) $(BENCH_PERIOD_DIR)/$(1)/cells.v \
+	  $(call bench_files,$(1)),$(1)_tb) > $(BENCH_PERIOD_DIR)/$(1)/build.log 2>&1 || { tail -20 $(BENCH_PERIOD_DIR)/$(1)/build.log; exit 1; }
+	@status=0; count=0; \
+	  while read -r arguments; do \
+	    count=$$((count + 1)); log=$(BENCH_PERIOD_DIR)/$(1)/run_$$count.log; \
+	    timeout 300 $(BENCH_PERIOD_DIR)/$(1)/obj/$(1)_tb $$arguments +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 || true; \
+	    if $(call bench_verdict,$$log); then verdict=pass; else verdict=FAIL; status=1; fi; \
+	    echo "$(1) $$arguments +period_ns=$(BENCH_PERIOD_NS): $$verdict"; \
+	    grep -h '^FIGURE\|^BENCH FAIL' $$log | head -5; \
+	  done < <($(call bench_runs,$(1))); \
+	  test $$count -gt 0 || { echo "$(1): no bench runs listed"; exit 1; }; \
+	  echo "$(1): $$count runs at $(BENCH_PERIOD_NS) ns, $$([ $$status -eq 0 ] && echo all passed || echo FAIL)"; \
+	  exit $$status
+endef
+
+.PHONY: bench-period bench-period-tile bench-period-top
+bench-period: bench-period-tile bench-period-top
+bench-period-tile:
+	$(call bench_period,$(TILE),$(TILE_LIST))
+bench-period-top:
+	$(call bench_period,$(TOP),$(TILE_LIST) $(TOP_LIST))
+
+# -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 # The early check reads the placed DEF once the layout provides one
@@ -193,14 +229,8 @@ tools-check:
 	@$(tool_versions)
 
 # The tile's chains are stitched again behind its clock tree, so CI traces
-# and shifts the chains of the routed netlists too. The patched benches of
-# release 1.2 run from the start, and the change runs on the tile that CI
-# routed.
-ci: bench change-bench synth equiv-final $(LAYOUT_CI) slvt early ci-gate ci-scan ci-change
-
-.PHONY: ci-change
-ci-change: $(LAYOUT_CI)
-	$(MAKE) change-equiv change-grid
+# and shifts the chains of the routed netlists too
+ci: bench synth equiv-final $(LAYOUT_CI) slvt early ci-gate ci-scan
 
 .PHONY: ci-scan
 ci-scan: $(LAYOUT_CI)
@@ -214,11 +244,12 @@ ci-gate: $(LAYOUT_CI)
 # -----------------------------------------------------------------------------
 # Whole sign-off and hand-off
 # -----------------------------------------------------------------------------
-# Release 1.1 is rebuilt and signed off first, the tile before the block,
-# because the block's run reads the tile's report. The changed levels of
-# release 1.2 follow (flow/eco.mk), and the project's own scripts run on
-# them, the floorplan check aside, which reads the placed levels of 1.1.
-OWN_CHECKS ?= floorplan-check change-own-checks
+# The tile is signed off first, because the block's run reads the tile's
+# report. The project's own scripts follow the command, and the layouts are
+# compared with those of release 1.1, whose outline, pins and grid the chip
+# top holds.
+OWN_CHECKS ?= floorplan-check slvt route-gate scan-shift xcheck flat-timing clock-hierarchy ir-maps worst-paths \
+              release-compare
 
 # SIGNOFF_FLAGS=--release applies the release bars, under which nothing may
 # stand open
@@ -228,7 +259,7 @@ SIGNOFF_FLAGS ?=
 clock_line = @echo "$(1) $(2): $$(date -u '+%F %T') UTC"
 
 .PHONY: signoff signoff-tile signoff-top own-checks handoff
-signoff: signoff-change-top own-checks
+signoff: signoff-top own-checks
 signoff-tile: layout-tile
 	$(call clock_line,signoff $(TILE),start)
 	signoff run signoff/$(TILE).toml $(SIGNOFF_FLAGS) -j $(THREADS)
@@ -237,7 +268,7 @@ signoff-top: signoff-tile layout-top
 	$(call clock_line,signoff $(TOP),start)
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) -j $(THREADS)
 	$(call clock_line,signoff $(TOP),end)
-own-checks: signoff-change-top
+own-checks: signoff-top
 	$(call clock_line,own checks,start)
 	$(MAKE) $(OWN_CHECKS)
 	$(call clock_line,own checks,end)
@@ -288,20 +319,20 @@ ir-maps-bad: $(PLOT_ENV)/ready
 	  test ! -e $(IR_MAPS_WORK)/ir_$(TILE)_VDD.png && \
 	  echo "ir maps refused the VDD table with a row that has no voltage"
 
-# Views for the chip top, each level in a folder of its own. They come from
-# the changed levels of release 1.2, which are the design that ships.
+# Views for the chip top, each level in a folder of its own
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 
-handoff: change
+handoff: layout
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)/$(TILE) $(HANDOFF_DIR)/$(TOP)
-	for kind in gds v spef; do cp $(ECO_TILE_DIR)/final.$$kind $(HANDOFF_DIR)/$(TILE)/$(TILE).$$kind; done
-	cp $(ECO_TILE_DIR)/$(TILE).lef $(HANDOFF_DIR)/$(TILE)/
-	for corner in slow typical fast; do cp $(ECO_TILE_DIR)/$(TILE)_final_$$corner.lib $(HANDOFF_DIR)/$(TILE)/$(TILE)_$$corner.lib; done
-	for kind in gds v spef; do cp $(ECO_TOP_DIR)/final.$$kind $(HANDOFF_DIR)/$(TOP)/$(TOP).$$kind; done
-	cp $(ECO_TOP_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)/
-	for corner in slow typical fast; do cp $(ECO_TOP_DIR)/$(TOP)_$$corner.lib $(HANDOFF_DIR)/$(TOP)/; done
-	$(MAKE) handoff-sdc handoff-ir $(ECO_CHECK_ARGS) HANDOFF_DIR=$(HANDOFF_DIR)
+	for kind in gds v spef; do cp $(TILE_DIR)/final.$$kind $(HANDOFF_DIR)/$(TILE)/$(TILE).$$kind; done
+	cp $(TILE_DIR)/$(TILE).lef $(HANDOFF_DIR)/$(TILE)/
+	for corner in slow typical fast; do cp $(TILE_DIR)/$(TILE)_final_$$corner.lib $(HANDOFF_DIR)/$(TILE)/$(TILE)_$$corner.lib; done
+	for kind in gds v spef; do cp $(TOP_DIR)/final.$$kind $(HANDOFF_DIR)/$(TOP)/$(TOP).$$kind; done
+	cp $(TOP_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)/
+	for corner in slow typical fast; do cp $(TOP_DIR)/$(TOP)_$$corner.lib $(HANDOFF_DIR)/$(TOP)/; done
+	$(MAKE) handoff-sdc
+	$(MAKE) handoff-ir
 	@ls -l $(HANDOFF_DIR)/*
 
 # -----------------------------------------------------------------------------
