@@ -174,7 +174,9 @@ alone changes no tile register. A write to ENQ_COUNT or DEQ_COUNT in a cycle in
 which the count would also step loads the written value, and that step is
 lost.
 
-ERRORS is held from release 1.2 on. In release 1.1 address 0x6 is unlisted. A
+ERRORS is held from release 1.2 on, where it came as a change on the routed
+tile, and is in the RTL from release 1.3 on. In release 1.1 address 0x6 is
+unlisted. A
 credit in the tile's credit input register in a cycle in which the count is 63
 and no tag is extracted is an overflow: the credit is dropped and
 CREDIT_OVERFLOW is set from the next cycle. It stays set until a ring write to

@@ -169,7 +169,8 @@ at 63 in a cycle with an extraction leaves the count at 63 and is no overflow.
 The flag is set in the cycle after the overflow and stays set until a ring
 write with bit 0 at 1 clears it. An overflow in the cycle of such a write
 wins, so that no overflow is lost. Only the core reset clears it. The register
-came as an engineering change on the routed tile of release 1.1 (section 14).
+came in release 1.2 as an engineering change on the routed tile of release
+1.1, and is in the RTL from release 1.3 on (section 14).
 
 After reset the count is zero. ``deq_credit_ready`` is low from the third
 rising edge of ``clk`` after ``rst_n`` falls until the tiles can count
@@ -281,6 +282,30 @@ insert path, the credit count, the winner register's fresh mark, the dequeue
 output register and the ring node stay on the free clock. The fresh mark is
 set at the end of a phase-1 cycle in which S4 loaded and is clear otherwise,
 so a winner left in a stopped stage is never acted on.
+
+The enable of each gate in a cycle in which the tile's registered reset is
+high is given below. The tile is idle in every cycle in which it is not
+active, and a reset cycle ends the five-cycle count, so a tile is active after
+a reset only once a slot is valid or a descriptor is in its input register.
+
+=========================  ===========================================================
+Gate                       Enabled in exactly the cycles in which
+=========================  ===========================================================
+Entry data gate of slot i  the insert unit writes slot i
+S1 and S3                  the tile is active and the phase is 0
+S2 and S4                  the tile is active and the phase is 1
+=========================  ===========================================================
+
+In a cycle in which the registered reset is low, all four stage gates are
+enabled, so that the reset clears the present bits of every stage. The phase
+is 0 in the first cycle after a reset cycle and toggles in every cycle,
+active or idle. A gated register loads only at the rising edge of ``clk`` that
+ends a cycle in which its gate is enabled, and holds its value at every other
+edge. No register of the tile is written at a falling edge of ``clk``, so the
+data flops of a slot change only at the rising edge that ends the slot's
+write cycle. None of these enables reaches a port: an extra load costs power
+and changes no output, so the benches check them inside the design (section
+13).
 
 5.5 Ring node and registers
 ---------------------------
@@ -616,33 +641,49 @@ and each chain visits the flops of one clock gate together, leaf by leaf. Only
 the hops between clock gates, about one in twenty, rest on the tree's skew and
 may take a delay cell.
 
-14 Engineering Change
-=====================
+Each level has a self-checking testbench that sees the ports alone, because
+the sign-off runs it on the netlists too. A second testbench of each level
+runs the first and checks, in every tile, the gate enables and the write edge
+of section 5.4 inside the RTL, which no port shows. The sign-off counts it for
+coverage and mutants.
 
-Release 1.2 adds the tile register ERRORS (section 4.1) to the frozen layout of
-release 1.1. The RTL, benches, models and layout scripts of release 1.1 stay as
-they are, so that ``make`` still rebuilds its databases. The change is a patch
-in ``eco/``, which the build applies to a copy of the sources, and a scripted
-stage on the routed tile.
+14 Releases and Engineering Change
+==================================
 
-The patch adds one flop, ``u_ring_node.credit_overflow``, and changes the
-next-state function of one other, ``u_ring_node.ring_out_data[0]``, whose read
-multiplexer takes the flag at address 0x6. These two registers are named in
-``eco/changed_registers.txt``. The patched RTL is synthesized with the
-release's script and settings, and the fan-in cones of the two registers are
-traced in that netlist back to register outputs. The cones are copied into the
-routed tile under new names, with their inputs joined to the routed registers
-of the same names, and gates that drive nothing afterwards are removed. The new
-cells are placed in free rows with every other cell locked.
+The releases of the block are listed below. Each builds from its own commit.
 
-The new flop is an SDFH scan flop on a leaf of the free-running ``clk`` tree,
-like the ring node's other registers. It goes into a shortest chain, in front
-of the flop on its own leaf whose hop it lengthens least, so the chains hold
-1,112 and 1,113 flops with unchanged ports. Hold is checked at the touched
-ends alone, and a touched end that misses the 6 ps margin takes a delay cell.
-Only the touched nets are routed again, and the power grid is not changed.
+=======  ==========  ============================================================
+Release  Commit      Content
+=======  ==========  ============================================================
+1.0      b38dc6b     First release, RTL frozen at commit 9619a17
+1.1      9f139c4     Layout flow changed at the causes of the hold cells
+1.2      c45913a     Register ERRORS as a change on the routed tile of release 1.1
+1.3                  ERRORS in the RTL, a new layout from it with the flow of 1.1
+=======  ==========  ============================================================
 
-The block takes the routed block of release 1.1 unchanged, with the views and
-GDS of the changed tile. Both levels have sign-off configurations of their own
-(``signoff/sched_tile_eco.toml`` and ``signoff/egress_sched_eco.toml``), which
-compare the result with the routed layouts of release 1.1.
+Release 1.2 added the tile register ERRORS (section 4.1) to the frozen layout
+of release 1.1 without a new layout. Its RTL, model and bench changes were held
+as a patch, which the build applied to a copy of the sources. The patched RTL
+was synthesized, the fan-in cones of the two changed registers
+(``u_ring_node.credit_overflow`` and ``u_ring_node.ring_out_data[0]``) were
+copied into the routed tile, and the block of release 1.1 was taken unchanged
+around the changed tiles. The tile gained 51 cells and lost 4, and no other
+cell moved.
+
+Release 1.3 applies that patch to the sources unchanged, in commit e915cb2,
+which is the block's next base-layer revision. The RTL freeze moves to that
+commit, because from it on the RTL holds the function that ships and every
+layout starts from it. Both levels are laid out again with the scripts and
+settings of release 1.1. The outline, pins, pin order, tile arrangement, power
+grid and scan ports stay as release 1.1 handed them to the chip top, and the
+tile's netlist differs from that of release 1.1 by the ERRORS logic alone.
+
+The stage that changed the routed tile in release 1.2 is kept for a later
+change. It takes the change's patch of ``rtl/``, ``model/`` and ``tb/`` and a
+list of the registers whose next-state function it adds or changes, copies
+their cones into the routed tile with every other cell locked, puts a new flop
+into a shortest scan chain on a leaf of its own clock, checks hold at the
+touched ends, routes the touched nets again and keeps the power grid. Such a
+change needs a sign-off configuration of its own, with the locked limits, a
+frozen comparison with the routed layout and bounds on the change, as release
+1.2 had.
