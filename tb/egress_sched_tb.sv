@@ -412,6 +412,8 @@ module egress_sched_tb;
   bit            ring_background = 0;
   int            ring_retry_limit = 400;
   bit            ring_debug = 0;
+  ring_access    ring_watched;
+  int            ring_watched_reply = -1;
   initial ring_debug = $test$plusargs("ring_debug");
 
   // The reserved bits 23:16 of every request are random, since the block
@@ -421,6 +423,9 @@ module egress_sched_tb;
     bit [31:0]  word;
 
     ring.observe(ring_out_valid === 1'b1, ring_out_data);
+    if (ring_watched != null && ring_watched_reply < 0
+        && ring_watched.state inside {ACCESS_EXECUTED, ACCESS_NOT_EXECUTED})
+      ring_watched_reply = ring.ring_cycle;
     if (ring_debug && (ring_out_valid || ring_in_valid))
       $display("ring %0d clk %0d: in %b %h out %b %h", ring.ring_cycle, cycle, ring_in_valid, ring_in_data, ring_out_valid, ring_out_data);
 
@@ -1480,6 +1485,14 @@ module egress_sched_tb;
     ring_access access;
     int         trip;
     int         start;
+    int         last_delay;
+    int         delay;
+    int         reset_length;
+    realtime    reset_time;
+    realtime    reply_time;
+    int         executed;
+    int         not_executed;
+    int         before_reset;
     int         kept;
     int         cleared;
     int         tile;
@@ -1496,54 +1509,109 @@ module egress_sched_tb;
       tick();
     trip = ring.ring_cycle - start;
     $display("clearing write answered after %0d ring cycles", trip);
+    if (access.state != ACCESS_EXECUTED) begin
+      fail($sformatf("errors_reset_write: clearing write ended as %s", access.state.name()));
+      return;
+    end
     ring_expect(0, ADDRESS_ERRORS, 0);
 
-    // core reset during the write. The last start leaves the ring side time
-    // to see the reset before the acknowledge would come.
-    for (int delay = 0; delay < 4 * trip - 8; delay += 3) begin
-      tile = delay % LINKS;
+    // core reset during the write
+    // The delay is in clk cycles and runs past the reply at any clock ratio,
+    // so that the sweep crosses the point where the write completes first.
+    // The reset is held long enough for the ring side to see it, as the ring
+    // model judges an executed reply only against such a reset.
+    last_delay   = (trip + 2) * (clk_per_ring + 1);
+    reset_length = 5 * clk_per_ring > 40 ? 5 * clk_per_ring : 40;
+    executed     = 0;
+    not_executed = 0;
+    before_reset = 0;
+    for (int k = 0; k < 10; k++) begin
+      delay = k * last_delay / 9;
+      tile  = k % LINKS;
       overflow_tiles(8'(1 << tile));
       ring_settle();
-      access = ring_send_raw(ring_request(1, tile, ADDRESS_ERRORS, 16'h0001));
+      access             = ring_send_raw(ring_request(1, tile, ADDRESS_ERRORS, 16'h0001));
+      ring_watched       = access;
+      ring_watched_reply = -1;
       ring_wait_cycles(1);
       tick(delay);
-      core_reset(40);
+      rst_n_request = 0;
+      tick();
+      reset_time = $realtime;
+      tick(reset_length - 1);
+      rst_n_request = 1;
       ring_idle();
-      if (access.state != ACCESS_NOT_EXECUTED)
+      ring_watched = null;
+
+      if (!(access.state inside {ACCESS_EXECUTED, ACCESS_NOT_EXECUTED})) begin
         fail($sformatf("errors_reset_write: write before a core reset %0d cycles on ended as %s",
                        delay, access.state.name()));
+      end else begin
+        reply_time = ring_edge_time[ring_watched_reply - 1];
+        if (access.state == ACCESS_EXECUTED)
+          executed++;
+        else
+          not_executed++;
+        if (reply_time < reset_time)
+          before_reset++;
+        if (access.state == ACCESS_NOT_EXECUTED && reply_time <= reset_time)
+          fail($sformatf("errors_reset_write: not-executed reply %0d ps before a core reset %0d cycles after the write",
+                         $rtoi(reset_time - reply_time), delay));
+
+        // A reset can end an access but never speed it up, so an executed
+        // reply takes the whole trip, less a ring cycle for the crossings.
+        if (access.state == ACCESS_EXECUTED && ring_watched_reply - access.take_ring_cycle < trip - 2)
+          fail($sformatf("errors_reset_write: executed reply %0d ring cycles after a write with a core reset %0d cycles on",
+                         ring_watched_reply - access.take_ring_cycle, delay));
+      end
       ring_expect(tile, ADDRESS_ERRORS, 0);
       overflow_tiles(8'(1 << tile));
       ring_expect(tile, ADDRESS_ERRORS, 1);
       ring_write(tile, ADDRESS_ERRORS, 16'h0001);
       ring_expect(tile, ADDRESS_ERRORS, 0);
     end
+    $display("core reset during a clearing write: %0d executed, %0d not executed, %0d replies before the reset",
+             executed, not_executed, before_reset);
+    if (before_reset == 0 || before_reset == 10)
+      fail($sformatf("errors_reset_write: resets 0 to %0d cycles after the write do not span its reply",
+                     last_delay));
 
     // ring reset during the write
-    kept    = 0;
-    cleared = 0;
-    for (int delay = 0; delay < trip - 4; delay++) begin
-      tile = (3 * delay) % LINKS;
+    // The trip varies by a ring cycle with the clock phase, so the last delay
+    // can meet the reply. A reply that leaves before the ring side takes the
+    // reset stands, and the ring model fails any later one.
+    last_delay = trip > 5 ? trip - 5 : 0;
+    kept       = 0;
+    cleared    = 0;
+    executed   = 0;
+    for (int k = 0; k < 5; k++) begin
+      delay = k * last_delay / 4;
+      tile  = (3 * k) % LINKS;
       overflow_tiles(8'(1 << tile));
       ring_settle();
       access = ring_send_raw(ring_request(1, tile, ADDRESS_ERRORS, 16'h0001));
       ring_wait_cycles(1 + delay);
       ring_reset_hold = 2;
       ring_idle();
-      if (access.state != ACCESS_LOST)
+      if (access.state == ACCESS_EXECUTED) begin
+        executed++;
+        ring_expect(tile, ADDRESS_ERRORS, 0);
+      end else if (access.state == ACCESS_LOST) begin
+        ring_read(tile, ADDRESS_ERRORS, value);
+        if (value == 16'h0000)
+          cleared++;
+        else
+          kept++;
+      end else begin
         fail($sformatf("errors_reset_write: write before a ring reset %0d ring cycles on ended as %s",
                        delay, access.state.name()));
-      ring_read(tile, ADDRESS_ERRORS, value);
-      if (value == 16'h0000)
-        cleared++;
-      else
-        kept++;
+      end
       overflow_tiles(8'(1 << tile));
       ring_expect(tile, ADDRESS_ERRORS, 1);
       ring_write(tile, ADDRESS_ERRORS, 16'h0001);
       ring_expect(tile, ADDRESS_ERRORS, 0);
     end
-    $display("ring reset during a clearing write: %0d kept, %0d cleared", kept, cleared);
+    $display("ring reset during a clearing write: %0d kept, %0d cleared, %0d executed", kept, cleared, executed);
   endtask
 
   // ===========================================================================
