@@ -316,7 +316,8 @@ proc nearest_free_leaf {register} {
 # Scan chains
 #------------------------------------------------------------------------------
 # The flop or scan input in front of each flop's SI, through the port buffer
-# and any delay cells of the hop
+# and any buffers, inverters and delay cells of the hop. Timing repair can
+# leave an inverter pair on a hop.
 proc scan_source {flop} {
   set net [[$flop findITerm SI] getNet]
   for {set depth 0} {$depth < 16} {incr depth} {
@@ -339,7 +340,7 @@ proc scan_source {flop} {
     if {[string match SDFH* $master]} {
       return [$driver getName]
     }
-    if {![regexp {^(BUF|HB)} $master]} {
+    if {![regexp {^(BUF|HB|INV)} $master]} {
       error "SI of [$flop getName] is driven through $master [$driver getName]"
     }
     set net [[$driver findITerm A] getNet]
