@@ -31,7 +31,21 @@ repair_timing -setup
 # about 49 ps of delay cells against its budget, and padding on top of that
 # had added 767 delay cells on 560 ends that already met the margin, for
 # 4.7 ps of hold slack at sign-off beyond it.
+#
+# The clk inputs take 10 ps more. The flat check counts their budgets from the
+# mean arrival over every register of the hierarchy, which the tiles set,
+# while this session sees the block's own registers alone. Their means can lie
+# 9 ps apart at FF (the routed tile of release 1.3), within the skew target
+# but enough to take a port path below zero hold flat. The SDC is read again
+# afterwards, so every later figure is the SDC's own.
+set outside [at_mean_arrival clk]
+set clk_inputs [concat \
+  [get_ports -filter "direction == input" enq_*] \
+  [get_ports -filter "direction == input" deq_*] \
+  [get_ports ts_now*]]
+set_input_delay {*}$outside -min -10 $clk_inputs
 repair_hold unpadded
+read_clocked_sdc $sdc
 detailed_placement
 set changed_nets [unroute_changed_nets $snapshot]
 global_route -end_incremental
