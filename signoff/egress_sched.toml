@@ -69,3 +69,9 @@ to     = ["u_ring_master.reply_data"]
 reason = "reply data held still from the acknowledge until the request falls, loaded on the synchronized acknowledge"
 
 # Power: the workload and the bump feed points stand in egress_sched.power.toml
+
+# Clock gate enables and edges, checked inside every tile (specification, section 5.4)
+[[extra_bench]]
+top      = "egress_sched_clock_tb"
+files    = ["model/sched_model_pkg.sv", "model/egress_model_pkg.sv", "tb/egress_sched_tb.sv", "tb/tile_clock_check.sv", "tb/egress_sched_clock_tb.sv"]
+plusargs = ["+test=idle_gaps,long_wait"]

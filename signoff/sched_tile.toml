@@ -48,3 +48,9 @@ reason = "scan flops are swapped in and chains stitched after the floorplan"
 # Power
 [power]
 workload = "test=workload"
+
+# Clock gate enables and edges, checked inside the tile (specification, section 5.4)
+[[extra_bench]]
+top      = "sched_tile_clock_tb"
+files    = ["model/sched_model_pkg.sv", "tb/sched_tile_tb.sv", "tb/tile_clock_check.sv", "tb/sched_tile_clock_tb.sv"]
+plusargs = ["+test=idle_gaps,reset,random +seed=1"]
