@@ -11,8 +11,9 @@ of the tile's scan chain order behind its clock tree, and the delay cells
 that hold repair takes since release 1.1, were reviewed in the same way
 against the requirements (R18 to R21), and so were the register ERRORS of
 release 1.2 and the plan that brings it onto the routed tile (R22 to R26).
-Each
-finding below gives the failing case, its severity, the fix taken into the
+Weaknesses of the benches and of the change stage that came to light in
+release 1.2 and were fixed in release 1.3 are rows R27 to R29. Each finding
+below gives the failing case, its severity, the fix taken into the
 specification, and the test or run that covers it. Test names are runs of the
 tile bench (``tb/sched_tile_tb.sv``) or of the block bench
 (``tb/egress_sched_tb.sv``), given by their ``+test`` plusarg. Run names refer
@@ -257,4 +258,37 @@ The findings and their coverage are listed below.
      - CI runs the patched benches (lock, design and bench) and the
        change on the tile that CI routed, and its time was measured before
        landing.
-     - CI run recorded in run 012.
+     - CI run recorded in run 012. From release 1.3 on the benches are the
+       sources' own and CI runs no change.
+   * - R27
+     - ``errors_reset_write`` started a core reset up to four trips less
+       eight cycles after a clearing write, mixing ring and core cycles, and
+       expected a not-executed reply at every delay. At 0.769 ns, and at
+       0.833 ns behind ``errors_extract`` or ``errors_resets``, the write
+       completed before the reset 27 cycles on, an outcome that the
+       interface allows, and the run failed.
+     - minor
+     - The sweep runs in core cycles past the write's reply at any clock
+       ratio, accepts either outcome and checks the reply and ERRORS against
+       the one that happened. The corrected test was seen failing on a probe
+       design whose ring master answers an ended access as executed.
+     - ``errors_reset_write``, block bench, at 0.833 and 0.769 ns and behind
+       every other test, run 014.
+   * - R28
+     - Four tile mutants and two block mutants that only change when a tree
+       stage loads, or on which clock edge an entry is written, survived
+       every bench, since no port shows them and the benches may not look
+       inside the design.
+     - minor
+     - Section 5.4 of the specification states every gate enable, the idle
+       condition and the rising write edge. A white-box testbench of each
+       level runs the port bench and checks them in every tile.
+     - ``sched_tile_clock_tb`` and ``egress_sched_clock_tb``, mutants of
+       run 014.
+   * - R29
+     - The change stage traced scan hops through buffers and delay cells
+       only. On the new layout of release 1.3 a hop passes an inverter pair
+       left by timing repair, and a change stopped there.
+     - minor
+     - The stage walks back through inverters as the scan hop trace does.
+     - Probe change of the SCRATCH register on the new tile, run 014.

@@ -255,3 +255,33 @@ placement on.
      - none
      - 0
      - 2,520.3
+   * - `014 <014-merged-rtl.rst>`__
+     - tile
+     - e0aca9e
+     - whole sign-off, PASS
+     - +44.0
+     - 0
+     - +10.6 (fast)
+     - none
+     - 0
+     - 6,378.9
+   * - `014 <014-merged-rtl.rst>`__
+     - top
+     - e0aca9e
+     - whole sign-off, PASS; flat hold -1.7
+     - +64.6
+     - 0
+     - +7.3 (fast)
+     - none
+     - 0
+     - 2,536.7
+   * - `014 <014-merged-rtl.rst>`__
+     - top, clk inputs padded
+     - 0de8c1f
+     - slack, clocks, routing checks; flat hold +5.1
+     - +64.6
+     - 0
+     - +7.3 (fast)
+     - none
+     - 0
+     - 2,547.1
