@@ -46,6 +46,46 @@ set clk_inputs [concat \
 set_input_delay {*}$outside -min -10 $clk_inputs
 repair_hold unpadded
 read_clocked_sdc $sdc
+
+# The block's timing view counts no wire between the last cell and an output
+# port. Repair strings buffers along a long output net and may leave the last
+# of them far from the pin: in release 1.3's first layout six scan outputs
+# ended 27 to 35 um from their pins, and the views of two of them came out 6
+# to 9 ps early at SS, over the Liberty check's 1%. An output whose driver
+# stands more than port_reach um from its pin gets a buffer beside the pin.
+set port_reach  20.0
+set port_buffer BUFx4_ASAP7_75t_L
+set core        [[ord::get_db_block] getCoreArea]
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set pin [$bterm getBBox]
+  set pin_x [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+  set pin_y [microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set reach [expr {abs([microns [expr {([$box xMin] + [$box xMax]) / 2}]] - $pin_x) + \
+                     abs([microns [expr {([$box yMin] + [$box yMax]) / 2}]] - $pin_y)}]
+    if {$reach <= $port_reach} {
+      continue
+    }
+    set x [expr {min(max($pin_x, [microns [$core xMin]] + 1.0), [microns [$core xMax]] - 1.0)}]
+    set y [expr {min(max($pin_y, [microns [$core yMin]] + $row_height), [microns [$core yMax]] - $row_height)}]
+    set base [string trim [regsub -all {\W+} [$bterm getName] _] _]
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -location [list $x $y] \
+      -buffer_name ${base}_pin_buffer -net_name ${base}_to_pin
+    puts "port buffer: [$bterm getName], driver [[$iterm getInst] getName] [format %.1f $reach] um from its pin"
+    incr port_buffers
+  }
+}
+puts "port buffers beside their pins: $port_buffers"
+
 detailed_placement
 set changed_nets [unroute_changed_nets $snapshot]
 global_route -end_incremental
