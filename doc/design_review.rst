@@ -11,8 +11,9 @@ of the tile's scan chain order behind its clock tree, and the delay cells
 that hold repair takes since release 1.1, were reviewed in the same way
 against the requirements (R18 to R21), and so were the register ERRORS of
 release 1.2 and the plan that brings it onto the routed tile (R22 to R26).
-Weaknesses of the benches and of the change stage that came to light in
-release 1.2 and were fixed in release 1.3 are rows R27 to R29. Each finding
+Weaknesses of the benches, of the change stage and of the block's timing
+views that came to light in release 1.2 or on the new layout, and were fixed
+in release 1.3, are rows R27 to R30. Each finding
 below gives the failing case, its severity, the fix taken into the
 specification, and the test or run that covers it. Test names are runs of the
 tile bench (``tb/sched_tile_tb.sv``) or of the block bench
@@ -292,3 +293,14 @@ The findings and their coverage are listed below.
      - minor
      - The stage walks back through inverters as the scan hop trace does.
      - Probe change of the SCRATCH register on the new tile, run 014.
+   * - R30
+     - The block's timing views count no wire between the last cell and an
+       output pin. On the new layout, timing repair left the last buffer of
+       six scan outputs 27 to 35 um from its pin, and the Liberty check
+       failed on eight arcs of ``scan_out[66]`` and ``scan_out[74]``, the
+       views up to 9.2 ps early at SS against the routed block.
+     - minor
+     - The block's post-route repair puts a buffer beside the pin of every
+       output whose driver stands more than 20 um from it. The largest
+       difference of the scan outputs fell to 1.9 ps.
+     - ``make liberty-check``, runs 014 and 015.

@@ -9,14 +9,15 @@ Egress Scheduler Integration Notes
 the hardened tile ``sched_tile`` in a 4 x 2 array and the shared logic around
 them, and it is delivered as one hard block in ASAP7 for a core clock of
 1.2 GHz. The outline, pin sides and tile arrangement below are fixed from the
-RTL freeze on. Release 1.2 adds the tile register ERRORS (section 11) as a
-change on the routed tile of release 1.1, and the block around the changed
-tiles is that of release 1.1, unchanged. The views for the chip top come from
-the changed levels of release 1.2. Figures in these notes come from the
-sign-off runs of the changed levels, run 012, unless another run is named;
-release 1.2's sign-off from a clean checkout of commit c45913a, run 013,
-gave the same figures. Release 1.1's sign-off run is run 011 (commit
-9f139c4).
+RTL freeze on. The views for the chip top come from release 1.3, which holds
+the tile register ERRORS (section 11) in its RTL and was laid out again from
+it at both levels. The outline, pins, pin order, tile arrangement, power grid
+and scan ports are those of release 1.1, which release 1.2 kept, and
+``make release-compare`` shows them unchanged against release 1.1's routed
+levels. Figures in these notes come from release 1.3's sign-off from a clean
+checkout, run 015, unless another run is named. Release 1.2 (commit
+c45913a, run 013) and release 1.1 (commit 9f139c4, run 011) build from
+their own commits.
 
 2 Outlines
 ==========
@@ -106,9 +107,9 @@ netlists with every tile's SPEF (``make clock-hierarchy``).
 ======  =====  =====  ========  ====
 Corner  Least  Mean   Greatest  Skew
 ======  =====  =====  ========  ====
-SS      475.4  487.8  505.6     30.3
-TT      359.4  369.8  386.7     27.3
-FF      293.9  303.5  319.7     25.8
+SS      460.8  470.6  490.3     29.5
+TT      349.8  358.1  375.9     26.1
+FF      286.5  294.9  311.3     24.8
 ======  =====  =====  ========  ====
 
 The specification allows at most 650 ps of insertion and 120 ps of skew at
@@ -189,11 +190,11 @@ netlists of the hand-off (``sched_tile.v``, ``egress_sched.v``), which are
 the only source of the order. Since release 1.1 the tile's chains are
 stitched again behind its clock tree, leaf by leaf and clock gate by clock
 gate, so their order is not that of release 1.0, nor one that follows the
-flops' places. The ports, chain count, lengths and polarity are unchanged.
-Since release 1.2 the chain of ``scan_in[9N+3]`` holds one more flop, the
-tile's ``u_ring_node.credit_overflow``, between ``u_ring_node.scratch[1]``
-and ``u_ring_node.deq_count[4]``. Chains 3, 4 and 8 of each tile now hold
-1,113 flops and the others 1,112. In functional mode ``scan_en`` must be held
+flops' places. Release 1.3 is stitched afresh on its new layout, so its
+order is not that of release 1.2 either. The ports, chain count and lengths
+are unchanged from release 1.2: the tile's 10,011 flops, the ERRORS flop
+``u_ring_node.credit_overflow`` among them, fill three chains of 1,113 and
+six of 1,112. In functional mode ``scan_en`` must be held
 low, and the scan ports are static.
 
 9 Bumps and Power
@@ -214,17 +215,17 @@ the routed netlist without cell delays, so glitch power is left out.
 ============  =======  ===============  =====================  =====
 Level         Power    Annotated pins   Worst static drop      Limit
 ============  =======  ===============  =====================  =====
-sched_tile    8.77 mW  100% of 169,341  0.231% (1.62 mV, VDD)  0.6%
-egress_sched  83.6 mW  100% of 58,156   0.655% (4.58 mV, VSS)  1.8%
+sched_tile    8.60 mW  100% of 169,674  0.273% (1.91 mV, VSS)  0.6%
+egress_sched  82.2 mW  100% of 58,760   0.704% (4.93 mV, VDD)  1.8%
 ============  =======  ===============  =====================  =====
 
 The block's figure includes the eight tiles at the power of their own run.
 The tile is fed at its M6 pin shapes and the block at the bump pads, so the
-two drops add. Their sum is 0.886% at the measured power, and
-1.11% at 1.25 times that power, against the specification's 3%.
+two drops add. Their sum is 0.977% at the measured power, and
+1.22% at 1.25 times that power, against the specification's 3%.
 
 The maps below show the drop of each net, tile first, from the voltage tables
-of the changed levels' runs of run 012 at TT. ``make ir-maps`` draws each
+of run 015 at TT. ``make ir-maps`` draws each
 map 1040 pixels wide, with a
 colour scale in mV and a title that gives the level, net, corner, power and
 worst drop, and marks the worst pin with a cross.
@@ -232,33 +233,30 @@ worst drop, and marks the worst pin with a cross.
 .. figure:: images/ir_sched_tile_VDD.png
    :width: 640
 
-   sched_tile, VDD, TT, 8.77 mW, run 012. Worst drop 1.62 mV.
+   sched_tile, VDD, TT, 8.60 mW, run 015. Worst drop 1.71 mV.
 
 .. figure:: images/ir_sched_tile_VSS.png
    :width: 640
 
-   sched_tile, VSS, TT, 8.77 mW, run 012. Worst rise 1.58 mV.
+   sched_tile, VSS, TT, 8.60 mW, run 015. Worst rise 1.91 mV.
 
 .. figure:: images/ir_egress_sched_VDD.png
    :width: 640
 
-   egress_sched, VDD, TT, 83.6 mW with the tiles, run 012. Worst drop 4.04 mV.
+   egress_sched, VDD, TT, 82.2 mW with the tiles, run 015. Worst drop 4.93 mV.
 
 .. figure:: images/ir_egress_sched_VSS.png
    :width: 640
 
-   egress_sched, VSS, TT, 83.6 mW with the tiles, run 012. Worst rise 4.58 mV.
+   egress_sched, VSS, TT, 82.2 mW with the tiles, run 015. Worst rise 4.84 mV.
 
 10 Views
 ========
 
 ``make handoff`` gathers the views of both levels into ``build/handoff/``, a
-folder for each level. Since release 1.2 they are taken from the changed
-levels in ``build/eco/``: the tile with ERRORS, and the block of release 1.1
-with the changed tile's GDS merged in and its timing views written again on
-the changed tile's views. The LEF of both levels, the block's netlist and
-SPEF, and every pin are those of release 1.1. Each view and what it was
-checked against are given below.
+folder for each level, from the routed levels of release 1.3. Every view is
+new with the new layout. The LEFs keep the outline and every pin of release
+1.1. Each view and what it was checked against are given below.
 
 =============================  =====================================  =========================================
 File                           Contents                               Checked against
@@ -326,37 +324,40 @@ within the larger of 2 ps and 1% of the arc. The largest difference of each
 port group is given below, in ps, view less routed block. The views time
 every input's setup with all outputs at their largest load, so each output
 whose net also feeds cells inside the block has a buffer of its own beside
-its pin (16 outputs, run 010). The figures below are those of the changed
-block's views of release 1.2, which differ from release 1.1's by at most
-0.01 ps.
+its pin (16 outputs, run 010). The views also count no wire between the last
+cell and an output pin, so since release 1.3 every output whose driver
+stands more than 20 um from its pin gets a buffer beside the pin in the
+block's post-route repair (six scan outputs, run 015). The figures below
+are those of release 1.3's views (run 015).
 
 =======  ==========  =====  ====  ===========  ============
 Corner   Ports       Setup  Hold  Late output  Early output
 =======  ==========  =====  ====  ===========  ============
-slow     enqueue     0.01   0.01  0.42         0.56
-slow     credit      0.00   0.00  0.37         0.57
-slow     dequeue     -      -     0.40         0.93
-slow     time stamp  0.00   0.00  -            -
-slow     ring        0.07   0.03  1.16         1.65
-slow     scan        0.00   0.01  4.72         5.45
-typical  enqueue     0.01   0.01  0.53         0.46
-typical  credit      0.00   0.00  0.50         0.49
-typical  dequeue     -      -     0.54         0.68
-typical  time stamp  0.00   0.00  -            -
-typical  ring        0.07   0.02  0.85         1.17
-typical  scan        0.01   0.01  3.34         4.07
-fast     enqueue     0.01   0.01  0.47         0.35
-fast     credit      0.01   0.00  0.48         0.37
-fast     dequeue     -      -     0.46         0.50
-fast     time stamp  0.01   0.00  -            -
-fast     ring        0.03   0.02  0.61         0.88
-fast     scan        0.01   0.01  3.07         3.77
+slow     enqueue      0.01  0.01         0.42          0.63
+slow     credit       0.00  0.00         0.35          0.57
+slow     dequeue         -     -         0.36          0.68
+slow     time stamp   0.00  0.00            -             -
+slow     ring         0.06  0.03         0.79          1.45
+slow     scan         0.01  0.01         1.35          1.93
+typical  enqueue      0.01  0.01         0.54          0.47
+typical  credit       0.00  0.00         0.62          0.48
+typical  dequeue         -     -         0.52          0.48
+typical  time stamp   0.01  0.00            -             -
+typical  ring         0.05  0.02         0.58          0.91
+typical  scan         0.01  0.01         0.69          1.28
+fast     enqueue      0.01  0.01         0.47          0.38
+fast     credit       0.01  0.01         0.47          0.37
+fast     dequeue         -     -         0.37          0.39
+fast     time stamp   0.01  0.00            -             -
+fast     ring         0.05  0.02         0.41          0.71
+fast     scan         0.01  0.01         0.62          0.96
 =======  ==========  =====  ====  ===========  ============
 
 11 Register ERRORS
 ==================
 
-From release 1.2 on, each tile holds the register ERRORS at ring address 0x6
+From release 1.2 on, each tile holds the register ERRORS at ring address 0x6,
+in the RTL from release 1.3 on
 (doc/interface.rst, section 4). Its bit 0, CREDIT_OVERFLOW, is set when a
 tile drops a credit because its count stands at 63 with no tag extracted,
 which means that egress and the tile disagree on that link's credits. A ring
@@ -374,8 +375,8 @@ write, since the repeat could clear an overflow that came after the first.
 - The sign-off's DRC runs on sampled windows (36 of 100 at the tile, 225 of
   1,125 at the block), and ASAP7 has no LVS deck that extracts devices.
 - The block's hold is repaired to 6 ps past the uncertainty with no further
-  padding, so its worst hold slack at FF is +6.5 ps, against +10.4 ps in
-  release 1.0. The chip top's own uncertainty and margin on the block's
+  padding but at its ``clk`` inputs, so its worst hold slack at FF is +7.3
+  ps, against +10.4 ps in release 1.0. The chip top's own uncertainty and margin on the block's
   ports come on top of the views' arcs.
 - The tile's Liberty views are checked only through the block's sign-off,
   which times the tiles by them.

@@ -645,7 +645,8 @@ Each level has a self-checking testbench that sees the ports alone, because
 the sign-off runs it on the netlists too. A second testbench of each level
 runs the first and checks, in every tile, the gate enables and the write edge
 of section 5.4 inside the RTL, which no port shows. The sign-off counts it for
-coverage and mutants.
+coverage and mutants, but not under the release bars, where the first
+testbench's score stands alone.
 
 14 Releases and Engineering Change
 ==================================
@@ -658,7 +659,7 @@ Release  Commit      Content
 1.0      b38dc6b     First release, RTL frozen at commit 9619a17
 1.1      9f139c4     Layout flow changed at the causes of the hold cells
 1.2      c45913a     Register ERRORS as a change on the routed tile of release 1.1
-1.3                  ERRORS in the RTL, a new layout from it with the flow of 1.1
+1.3      fc55d0b     ERRORS in the RTL, a new layout from it with the flow of 1.1
 =======  ==========  ============================================================
 
 Release 1.2 added the tile register ERRORS (section 4.1) to the frozen layout
@@ -674,7 +675,11 @@ Release 1.3 applies that patch to the sources unchanged, in commit e915cb2,
 which is the block's next base-layer revision. The RTL freeze moves to that
 commit, because from it on the RTL holds the function that ships and every
 layout starts from it. Both levels are laid out again with the scripts and
-settings of release 1.1. The outline, pins, pin order, tile arrangement, power
+settings of release 1.1, but for two additions to the block's post-route
+repair: it pads the ``clk`` inputs 10 ps past the hold margin, and it drives
+every output whose last cell stands more than 20 um from its pin from a
+buffer beside the pin, since the block's timing views count no wire there.
+The outline, pins, pin order, tile arrangement, power
 grid and scan ports stay as release 1.1 handed them to the chip top, and the
 tile's netlist differs from that of release 1.1 by the ERRORS logic alone.
 

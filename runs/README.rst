@@ -285,3 +285,43 @@ placement on.
      - none
      - 0
      - 2,547.1
+   * - `015 <015-release-signoff.rst>`__
+     - tile
+     - 3b52345
+     - whole sign-off, release bars, PASS
+     - +44.0
+     - 0
+     - +10.6 (fast)
+     - none
+     - 0
+     - 6,378.9
+   * - `015 <015-release-signoff.rst>`__
+     - top
+     - 3b52345
+     - whole sign-off, release bars, PASS; Liberty check FAIL
+     - +64.6
+     - 0
+     - +7.3 (fast)
+     - none
+     - 0
+     - 2,547.1
+   * - `015 <015-release-signoff.rst>`__
+     - tile
+     - fc55d0b
+     - whole sign-off, release bars, PASS
+     - +44.0
+     - 0
+     - +10.6 (fast)
+     - none
+     - 0
+     - 6,378.9
+   * - `015 <015-release-signoff.rst>`__
+     - top
+     - fc55d0b
+     - whole sign-off, release bars, PASS; release 1.3
+     - +64.6
+     - 0
+     - +7.3 (fast)
+     - none
+     - 0
+     - 2,547.7
