@@ -222,9 +222,29 @@ added and 30 removed, 0 router violations, every supply segment, pin and the
 outline unchanged, and ``make change-equiv`` proved the changed tile equal to
 the patched RTL.
 
-8 Not Run
-=========
+8 Not Run and Weaknesses Left
+=============================
 
 - The release bars were not applied in this run; run 015 applies them.
 - The block's whole sign-off was not repeated after the repair of section 5
   before run 015.
+
+Four weaknesses of the block bench came to light while the test was
+corrected and stay as they are, since each run passes at both periods:
+
+- The bench counts the core cycles in a ring cycle by whole numbers
+  (``clk_per_ring``, 6 at 0.769 ns for a ratio of 6.5), and its ring model
+  and the sweep's bounds use that count. The sweep adds one cycle a trip to
+  cover the part cut off, but the model's timing is not exact at a ratio
+  that is not whole.
+- The ring reset part of ``errors_reset_write`` accepts a write that the
+  reset stopped before the tile took it, with ERRORS left set (``kept``), but
+  no delay of its sweep produced that outcome in any run, so that branch is
+  not exercised.
+- ``errors_first_access`` requires the first word after a core reset to
+  execute at exactly the third ring edge after the core becomes ready. That
+  holds at both periods run, but follows the phase of the two clocks, and a
+  ratio not yet run could move it by one edge.
+- The probe design whose ring master answers an ended access as executed
+  was caught at one delay of the sweep alone (a core reset 0 cycles after
+  the write), so that fault rests on a single point of the sweep.
