@@ -51,6 +51,12 @@ The run on 3b52345 took 1 h 9 min 52 s for ``make signoff`` (tile 20 min
 exactly: the tile of both runs gave the same figures to the last digit, but
 for the simulation's run time, and those of run 014.
 
+Continuous integration (``.ci/run``, ``make -j 3 ci THREADS=4``) passed on a
+clean clone of commit d237e12, which adds this record to fc55d0b, in 13 min
+18 s, within its 30 minutes. The lock check is not applicable there, since
+the locked limits lie outside the clone; ``signoff lock`` in the working
+checkout passed.
+
 2 First Run and the Liberty Check
 =================================
 
