@@ -11,6 +11,10 @@ TILE := sched_tile
 TOP  := egress_sched
 
 BUILD_DIR ?= build
+
+# Core clock period of the layout's speed grade, in ps. The constraint files
+# read it, and each sign-off configuration sets its own grade's.
+export CORE_PERIOD ?= 769
 TILE_DIR  := $(BUILD_DIR)/$(TILE)
 TOP_DIR   := $(BUILD_DIR)/$(TOP)
 
@@ -67,10 +71,10 @@ synth-tile: $(TILE_DIR)/synth.v
 synth-top: $(TOP_DIR)/synth.v
 
 $(TILE_DIR)/synth.stamp: FORCE
-	$(call write_stamp,$(TILE_SYNTH_INPUTS),$(TILE_SYNTH_COMMAND))
+	$(call write_stamp,$(TILE_SYNTH_INPUTS),$(TILE_SYNTH_COMMAND) CORE_PERIOD=$(CORE_PERIOD))
 
 $(TOP_DIR)/synth.stamp: FORCE
-	$(call write_stamp,$(TOP_SYNTH_INPUTS),$(TOP_SYNTH_COMMAND))
+	$(call write_stamp,$(TOP_SYNTH_INPUTS),$(TOP_SYNTH_COMMAND) CORE_PERIOD=$(CORE_PERIOD))
 
 $(TILE_DIR)/synth.v: $(TILE_DIR)/synth.stamp
 	$(TILE_SYNTH_COMMAND) > $(TILE_DIR)/synth.log 2>&1 || { tail -20 $(TILE_DIR)/synth.log; exit 1; }
@@ -198,6 +202,13 @@ bench-period-top:
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
+# One layout serves both speed grades. Each level has a configuration for
+# each: the 1.3 GHz one (GRADE), whose period the layout is built for, and
+# the 1.2 GHz one on the same layout.
+GRADE        := _1300
+TILE_CONFIGS := $(TILE)$(GRADE) $(TILE)
+TOP_CONFIGS  := $(TOP)$(GRADE) $(TOP)
+
 # The early check reads the placed DEF once the layout provides one
 EARLY_TILE_INPUT ?= $(TILE_DIR)/synth.v
 EARLY_TOP_INPUT  ?= $(TOP_DIR)/synth.v
@@ -205,17 +216,27 @@ EARLY_TOP_INPUT  ?= $(TOP_DIR)/synth.v
 .PHONY: early early-tile early-top bench bench-tile bench-top
 early: early-tile early-top
 early-tile: $(EARLY_TILE_INPUT)
-	signoff run signoff/$(TILE).toml --early $< -j $(THREADS)
+	signoff run signoff/$(TILE)$(GRADE).toml --early $< -j $(THREADS)
 early-top: $(EARLY_TOP_INPUT) abstract-tile abstract-final-tile gds-tile
-	signoff run signoff/$(TOP).toml --early $< -j $(THREADS)
+	signoff run signoff/$(TOP)$(GRADE).toml --early $< -j $(THREADS)
 
-# Checks of the sources alone, each in an output folder of its own
-BENCH_CHECKS ?= lock,design,bench,mutants,coverage
+# Checks of the sources alone, each in an output folder of its own. Mutants
+# and coverage take the same RTL and benches at both grades, so they run
+# under the layout's grade only.
+BENCH_CHECKS       ?= lock,design,bench,mutants,coverage
+BENCH_OTHER_CHECKS ?= lock,design,bench
 bench: bench-tile bench-top
+
+# $(call bench_grades,LEVEL)
+define bench_grades
+	signoff run signoff/$(1)$(GRADE).toml --only $(BENCH_CHECKS) -j $(THREADS) --out $(BUILD_DIR)/signoff-bench/$(1)$(GRADE)
+	signoff run signoff/$(1).toml --only $(BENCH_OTHER_CHECKS) -j $(THREADS) --out $(BUILD_DIR)/signoff-bench/$(1)
+endef
+
 bench-tile:
-	signoff run signoff/$(TILE).toml --only $(BENCH_CHECKS) -j $(THREADS) --out $(BUILD_DIR)/signoff-bench/$(TILE)
+	$(call bench_grades,$(TILE))
 bench-top:
-	signoff run signoff/$(TOP).toml --only $(BENCH_CHECKS) -j $(THREADS) --out $(BUILD_DIR)/signoff-bench/$(TOP)
+	$(call bench_grades,$(TOP))
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -258,16 +279,21 @@ SIGNOFF_FLAGS ?=
 # Start and end of each part, for the run record
 clock_line = @echo "$(1) $(2): $$(date -u '+%F %T') UTC"
 
+# $(call signoff_config,CONFIG), one after another, since one whole run takes
+# most of the machine's memory
+define signoff_config
+	$(call clock_line,signoff $(1),start)
+	signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(THREADS)
+	$(call clock_line,signoff $(1),end)
+
+endef
+
 .PHONY: signoff signoff-tile signoff-top own-checks handoff
 signoff: signoff-top own-checks
 signoff-tile: layout-tile
-	$(call clock_line,signoff $(TILE),start)
-	signoff run signoff/$(TILE).toml $(SIGNOFF_FLAGS) -j $(THREADS)
-	$(call clock_line,signoff $(TILE),end)
+	$(foreach config,$(TILE_CONFIGS),$(call signoff_config,$(config)))
 signoff-top: signoff-tile layout-top
-	$(call clock_line,signoff $(TOP),start)
-	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) -j $(THREADS)
-	$(call clock_line,signoff $(TOP),end)
+	$(foreach config,$(TOP_CONFIGS),$(call signoff_config,$(config)))
 own-checks: signoff-top
 	$(call clock_line,own checks,start)
 	$(MAKE) $(OWN_CHECKS)
@@ -288,13 +314,14 @@ $(PLOT_ENV)/ready: $(PLOT_ENV).sum
 	$(PLOT_PYTHON) -m pip install --quiet --disable-pip-version-check $(PLOT_PACKAGES)
 	@echo '$(PLOT_PACKAGES)' > $@
 
-# Pictures of the static drop of each supply net, from the last whole run
+# Pictures of the static drop of each supply net, from the last whole run at
+# the 1.3 GHz grade, whose workload draws the most power
 IR_LEVELS    ?= $(TILE) $(TOP)
 IR_MAPS_WORK ?= $(BUILD_DIR)/ir_maps
 
 # $(call ir_map,LEVEL,NET,VOLTAGES,OUT)
-ir_map = $(PLOT_PYTHON) scripts/ir_map.py --level $(1) --net $(2) --voltages $(3) \
-         --log $(BUILD_DIR)/signoff/$(1)/ir/$(2).log --report $(BUILD_DIR)/signoff/$(1)/report.json \
+ir_map = $(PLOT_PYTHON) scripts/ir_map.py --level $(1)$(GRADE) --net $(2) --voltages $(3) \
+         --log $(BUILD_DIR)/signoff/$(1)$(GRADE)/ir/$(2).log --report $(BUILD_DIR)/signoff/$(1)$(GRADE)/report.json \
          --layout $(BUILD_DIR)/$(1)/final.def --blocks $(TILE_DIR)/$(TILE).lef --out $(4)
 
 .PHONY: ir-maps ir-maps-bad
@@ -302,14 +329,14 @@ ir-maps: $(PLOT_ENV)/ready
 	@mkdir -p $(IMAGE_DIR)
 	@for level in $(IR_LEVELS); do \
 	  for net in VDD VSS; do \
-	    $(call ir_map,$$level,$$net,$(BUILD_DIR)/signoff/$$level/ir/$$net.voltage.csv,$(IMAGE_DIR)/ir_$${level}_$$net.png) || exit 1; \
+	    $(call ir_map,$$level,$$net,$(BUILD_DIR)/signoff/$$level$(GRADE)/ir/$$net.voltage.csv,$(IMAGE_DIR)/ir_$${level}_$$net.png) || exit 1; \
 	  done; \
 	done
 
 # The tile's VDD table, with the voltage of its first row left empty, must be refused
 ir-maps-bad: $(PLOT_ENV)/ready
 	@rm -rf $(IR_MAPS_WORK) && mkdir -p $(IR_MAPS_WORK)
-	@sed '2s/,[^,]*$$/,/' $(BUILD_DIR)/signoff/$(TILE)/ir/VDD.voltage.csv > $(IR_MAPS_WORK)/VDD.voltage.csv
+	@sed '2s/,[^,]*$$/,/' $(BUILD_DIR)/signoff/$(TILE)$(GRADE)/ir/VDD.voltage.csv > $(IR_MAPS_WORK)/VDD.voltage.csv
 	@if $(call ir_map,$(TILE),VDD,$(IR_MAPS_WORK)/VDD.voltage.csv,$(IR_MAPS_WORK)/ir_$(TILE)_VDD.png) \
 	    > $(IR_MAPS_WORK)/ir_maps_bad.log 2>&1; then \
 	  echo "ir maps drew a VDD table with a row that has no voltage"; exit 1; \

@@ -5,7 +5,8 @@
 # -----------------------------------------------------------------------------
 # Clocks
 # -----------------------------------------------------------------------------
-set core_period 833
+# The speed grade's period in ps, from the build or the sign-off configuration
+set core_period $::env(CORE_PERIOD)
 set ring_period 5000
 
 create_clock -name clk      -period $core_period [get_ports clk]

@@ -84,7 +84,7 @@ set_output_delay {*}$outside -min 0             [get_ports "scan_out\[$scan_last
 # No chain crosses between the two scan clocks, and the tester need not align
 # them. The functional crossing paths stay in the netlist, so each keeps the
 # bound of functional mode (one core period) and loses its hold check.
-set crossing_bound 833
+set crossing_bound $::env(CORE_PERIOD)
 
 set request_level    [get_cells {u_ring_master.request$*}]
 set request_word     [get_cells u_ring_master.held_*]

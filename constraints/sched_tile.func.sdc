@@ -5,7 +5,8 @@
 # -----------------------------------------------------------------------------
 # Core clock
 # -----------------------------------------------------------------------------
-set core_period 833
+# The speed grade's period in ps, from the build or the sign-off configuration
+set core_period $::env(CORE_PERIOD)
 
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
@@ -35,7 +36,8 @@ set_load 10 [all_outputs]
 # Port budgets
 # -----------------------------------------------------------------------------
 # The top's register, wire and skew take 500 ps of the cycle, which leaves
-# 308 ps inside the tile for a path between a pin and a register.
+# 244 ps (1.3 GHz) or 308 ps (1.2 GHz) inside the tile for a path between a
+# pin and a register, after the setup uncertainty.
 source /opt/signoff/sdc.tcl
 set outside     [at_mean_arrival clk]
 set port_budget 500

@@ -53,7 +53,8 @@ if {$corner eq ""} {
 
   set summary [open $flat_dir/flat_timing.txt w]
   puts $summary "Flat timing of egress_sched on the routed netlists and extracted wires"
-  puts $summary "of both levels, in ps. Across: worst slack of paths through tile pins.\n"
+  puts $summary "of both levels, in ps, with the core clock at $::env(CORE_PERIOD) ps. Across: worst"
+  puts $summary "slack of paths through tile pins.\n"
   puts $summary [join $figures \n]
   puts $summary "\nWorst paths\n"
   puts $summary [join $paths \n]

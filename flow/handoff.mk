@@ -13,7 +13,16 @@ LIBERTY_CORNERS := slow typical fast
 HANDOFF_ENV = LAYOUT_BUILD=$(BUILD_DIR) THREADS=$(THREADS) HANDOFF_DIR=$(HANDOFF_DIR) \
               HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SESSION="$(PNR)"
 
-HANDOFF_SDCS := $(foreach level,$(TILE) $(TOP),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)/$(level).$(mode).sdc))
+# Speed grades of the one layout: the suffix of the configuration's name and
+# the core clock period in ps
+HANDOFF_GRADES := 1300 1200
+grade_suffix_1300 := _1300
+grade_period_1300 := 769
+grade_suffix_1200 :=
+grade_period_1200 := 833
+
+HANDOFF_SDCS := $(foreach level,$(TILE) $(TOP),$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),\
+                  $(HANDOFF_DIR)/$(level)/$(level)$(grade_suffix_$(grade)).$(mode).sdc)))
 LIBERTY_ROUTED := $(foreach corner,$(LIBERTY_CORNERS),$(LIBERTY_WORK)/routed_$(corner).tsv)
 
 HANDOFF_TARGETS := handoff-sdc handoff-sdc-bad handoff-ir handoff-ir-bad liberty-check liberty-check-bad
@@ -28,25 +37,29 @@ $(HANDOFF_TARGETS) $(HANDOFF_SDCS) $(LIBERTY_ROUTED): override THREADS := $(HAND
 # -----------------------------------------------------------------------------
 # Stamps hold the sums of the routed files, which are read but never made
 # here, so that a hand-off does not start the layout stages behind them.
-# $(call handoff_sdc_rule,LEVEL,LEVEL_DIR,MODE,OTHER_INPUTS)
+# $(call handoff_sdc_rule,LEVEL,LEVEL_DIR,MODE,OTHER_INPUTS,GRADE)
 define handoff_sdc_rule
-$(HANDOFF_WORK)/stamps/$(1).$(3).sum: FORCE
-	$$(call write_stamp,$(2)/final.odb $(2)/final.spef constraints/$(1).$(3).sdc flow/handoff_sdc.tcl flow/common.tcl $(4),)
+$(HANDOFF_WORK)/stamps/$(1)$(grade_suffix_$(5)).$(3).sum: FORCE
+	$$(call write_stamp,$(2)/final.odb $(2)/final.spef constraints/$(1).$(3).sdc flow/handoff_sdc.tcl flow/common.tcl $(4),\
+	  CORE_PERIOD=$(grade_period_$(5)))
 
-$(HANDOFF_DIR)/$(1)/$(1).$(3).sdc: $(HANDOFF_WORK)/stamps/$(1).$(3).sum
+$(HANDOFF_DIR)/$(1)/$(1)$(grade_suffix_$(5)).$(3).sdc: $(HANDOFF_WORK)/stamps/$(1)$(grade_suffix_$(5)).$(3).sum
 	@mkdir -p $(HANDOFF_WORK)/sdc/logs
 	@start=$$$$(date +%s); \
-	  $(HANDOFF_ENV) LEVEL=$(1) MODE=$(3) $$(PNR) flow/handoff_sdc.tcl 2>&1 | \
-	    tee $(HANDOFF_WORK)/sdc/logs/$(1).$(3).log | grep -E '^(session|FAIL|corner|slow|fast|handoff sdc)'; \
+	  $(HANDOFF_ENV) LEVEL=$(1) MODE=$(3) GRADE_NAME=$(1)$(grade_suffix_$(5)) CORE_PERIOD=$(grade_period_$(5)) \
+	    $$(PNR) flow/handoff_sdc.tcl 2>&1 | \
+	    tee $(HANDOFF_WORK)/sdc/logs/$(1)$(grade_suffix_$(5)).$(3).log | grep -E '^(session|FAIL|corner|slow|fast|handoff sdc)'; \
 	  status=$$$${PIPESTATUS[0]}; \
-	  echo "run time: $$$$(( $$$$(date +%s) - start )) s" | tee -a $(HANDOFF_WORK)/sdc/logs/$(1).$(3).log; \
+	  echo "run time: $$$$(( $$$$(date +%s) - start )) s" | tee -a $(HANDOFF_WORK)/sdc/logs/$(1)$(grade_suffix_$(5)).$(3).log; \
 	  exit $$$$status
 endef
 
 TILE_VIEWS_FINAL := $(foreach corner,$(LIBERTY_CORNERS),$(TILE_DIR)/$(TILE)_final_$(corner).lib)
 
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(TILE),$(TILE_DIR),$(mode),)))
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(TOP),$(TOP_DIR),$(mode),$(TILE_VIEWS_FINAL))))
+$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),\
+  $(eval $(call handoff_sdc_rule,$(TILE),$(TILE_DIR),$(mode),,$(grade)))))
+$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),\
+  $(eval $(call handoff_sdc_rule,$(TOP),$(TOP_DIR),$(mode),$(TILE_VIEWS_FINAL),$(grade)))))
 
 handoff-sdc: $(HANDOFF_SDCS)
 
@@ -55,7 +68,7 @@ handoff-sdc-bad: $(HANDOFF_DIR)/$(TILE)/$(TILE).func.sdc
 	@mkdir -p $(HANDOFF_WORK)/cases
 	@python3 tests/cases/handoff_sdc_bad/drop_reference.py $< $(HANDOFF_WORK)/cases/$(TILE).func.ideal.sdc
 	@if $(HANDOFF_ENV) HANDOFF_DIR=$(HANDOFF_WORK)/cases HANDOFF_WORK=$(HANDOFF_WORK)/cases \
-	    CHECK_SDC=$(HANDOFF_WORK)/cases/$(TILE).func.ideal.sdc LEVEL=$(TILE) MODE=func \
+	    CHECK_SDC=$(HANDOFF_WORK)/cases/$(TILE).func.ideal.sdc LEVEL=$(TILE) MODE=func CORE_PERIOD=$(grade_period_1200) \
 	    $(PNR) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/cases/handoff_sdc_bad.log 2>&1; then \
 	  echo "handoff sdc check passed port delays on the ideal clock"; exit 1; \
 	fi; \
@@ -66,16 +79,17 @@ handoff-sdc-bad: $(HANDOFF_DIR)/$(TILE)/$(TILE).func.sdc
 # -----------------------------------------------------------------------------
 # Static IR drop of each instance
 # -----------------------------------------------------------------------------
-# Read from the sign-off run of each level, against the layout handed off
+# Read from the sign-off run of each level at the 1.3 GHz grade, whose
+# workload draws the most power, against the layout handed off
 IR_CELL_LEVELS := $(TILE) $(TOP)
 
-ir_cells = python3 scripts/ir_cells.py --level $(1) --ir $(2) --report $(BUILD_DIR)/signoff/$(1)/report.json \
-           --layout $(BUILD_DIR)/$(1)/final.def --out $(3)
+ir_cells = python3 scripts/ir_cells.py --level $(1) --config $(1)$(GRADE) --ir $(2) \
+           --report $(BUILD_DIR)/signoff/$(1)$(GRADE)/report.json --layout $(BUILD_DIR)/$(1)/final.def --out $(3)
 
 handoff-ir:
 	@for level in $(IR_CELL_LEVELS); do \
 	  mkdir -p $(HANDOFF_DIR)/$$level; \
-	  $(call ir_cells,$$level,$(BUILD_DIR)/signoff/$$level/ir,$(HANDOFF_DIR)/$$level/$$level.ir_drop.csv) || exit 1; \
+	  $(call ir_cells,$$level,$(BUILD_DIR)/signoff/$$level$(GRADE)/ir,$(HANDOFF_DIR)/$$level/$$level.ir_drop.csv) || exit 1; \
 	done
 
 # The tile's VDD table, with one clock gate renamed, must be refused
@@ -84,9 +98,9 @@ IR_BAD_CASE     := $(HANDOFF_WORK)/cases/ir
 
 handoff-ir-bad:
 	@rm -rf $(IR_BAD_CASE) && mkdir -p $(IR_BAD_CASE)
-	@cp $(addprefix $(BUILD_DIR)/signoff/$(TILE)/ir/,VDD.log VSS.log VSS.voltage.csv) $(IR_BAD_CASE)/
+	@cp $(addprefix $(BUILD_DIR)/signoff/$(TILE)$(GRADE)/ir/,VDD.log VSS.log VSS.voltage.csv) $(IR_BAD_CASE)/
 	@python3 tests/cases/ir_cells_bad/rename_instance.py --instance '$(IR_BAD_INSTANCE)' --to '$(IR_BAD_INSTANCE)_eco' \
-	  $(BUILD_DIR)/signoff/$(TILE)/ir/VDD.voltage.csv $(IR_BAD_CASE)/VDD.voltage.csv
+	  $(BUILD_DIR)/signoff/$(TILE)$(GRADE)/ir/VDD.voltage.csv $(IR_BAD_CASE)/VDD.voltage.csv
 	@if $(call ir_cells,$(TILE),$(IR_BAD_CASE),$(IR_BAD_CASE)/$(TILE).ir_drop.csv) > $(IR_BAD_CASE)/ir_cells_bad.log 2>&1; then \
 	  echo "ir cells check passed a VDD table with an instance renamed"; exit 1; \
 	fi; \
@@ -102,7 +116,7 @@ handoff-ir-bad:
 define liberty_routed_rule
 $(LIBERTY_WORK)/stamps/routed_$(1).sum: FORCE
 	$$(call write_stamp,$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TILE_DIR)/$(TILE)_final_$(1).lib \
-	  constraints/$(TOP).func.sdc flow/liberty_check.tcl flow/common.tcl,)
+	  constraints/$(TOP).func.sdc flow/liberty_check.tcl flow/common.tcl,CORE_PERIOD=$(CORE_PERIOD))
 
 $(LIBERTY_WORK)/routed_$(1).tsv: $(LIBERTY_WORK)/stamps/routed_$(1).sum
 	@mkdir -p $(LIBERTY_WORK)/logs

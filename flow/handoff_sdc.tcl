@@ -10,7 +10,7 @@ set corner      [env_or CORNER ""]
 set source_sdc  [env_or SDC constraints/$design.$mode.sdc]
 set handoff_dir [env_or HANDOFF_DIR $build_root/handoff]
 set work        [env_or HANDOFF_WORK $build_root/handoff_work]/sdc
-set name        $design.$mode
+set name        [env_or GRADE_NAME $design].$mode
 set target      $handoff_dir/$design/$name.sdc
 set candidate   $work/$name.sdc
 set check_sdc   [env_or CHECK_SDC $candidate]
@@ -249,6 +249,7 @@ lappend header ""
 
 set output  {}
 set removed 0
+set resolved 0
 set current {}
 set banner_end 0
 foreach line $source_lines {
@@ -257,6 +258,15 @@ foreach line $source_lines {
     lappend output $line ""
     lappend output {*}[lrange $header 0 end-1]
     set banner_end 1
+    continue
+  }
+  # The grade's period is written in, so that the file stands without the build
+  if {[regexp {^(\s*)set\s+(\w+)\s+\$::env\((\w+)\)\s*$} $line -> indent variable setting]} {
+    if {![info exists ::env($setting)]} {
+      fail "$source_sdc reads $setting, which the environment does not set"
+    }
+    lappend output "${indent}set $variable $::env($setting)"
+    incr resolved
     continue
   }
   if {[regexp {^\s*source\s+\S*/opt/signoff/sdc\.tcl\s*$} $line]} {
@@ -278,7 +288,7 @@ if {!$banner_end || !$removed} {
 }
 
 set text [join $output \n]
-if {[regexp -line {^[^#]*(/opt/signoff|at_mean_arrival|mean_clock_arrival|\{\*\}\$outside)} $text match]} {
+if {[regexp -line {^[^#]*(/opt/signoff|at_mean_arrival|mean_clock_arrival|\{\*\}\$outside|::env)} $text match]} {
   fail "the stand-alone SDC still holds '$match'"
 }
 set file [open $candidate w]

@@ -83,25 +83,25 @@ endef
 # Tile
 # -----------------------------------------------------------------------------
 $(eval $(call layout_stage,$(TILE_DIR),floorplan,$(TILE_DIR)/floorplan.odb,flow/tile/floorplan.tcl,\
-  $(TILE_DIR)/synth.v $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/floorplan.tcl,SDC=$(TILE_SDC)))
+  $(TILE_DIR)/synth.v $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/floorplan.tcl,SDC=$(TILE_SDC) CORE_PERIOD=$(CORE_PERIOD)))
 $(eval $(call layout_stage,$(TILE_DIR),power,$(TILE_DIR)/power.odb,flow/tile/power.tcl,\
   $(TILE_DIR)/floorplan.odb $(LAYOUT_COMMON) flow/tile/power.tcl,))
 $(eval $(call layout_stage,$(TILE_DIR),scan_swap,$(TILE_DIR)/scan_swap.odb,flow/tile/scan_swap.tcl,\
   $(TILE_DIR)/power.odb $(LAYOUT_COMMON) flow/tile/scan_swap.tcl,))
 $(eval $(call layout_stage,$(TILE_DIR),global_place,$(TILE_DIR)/global_place.odb,flow/tile/global_place.tcl,\
-  $(TILE_DIR)/scan_swap.odb $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/global_place.tcl,SDC=$(TILE_SDC)))
+  $(TILE_DIR)/scan_swap.odb $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/global_place.tcl,SDC=$(TILE_SDC) CORE_PERIOD=$(CORE_PERIOD)))
 $(eval $(call layout_stage,$(TILE_DIR),scan_stitch,$(TILE_DIR)/scan_stitch.odb,flow/tile/scan_stitch.tcl,\
   $(TILE_DIR)/global_place.odb $(LAYOUT_COMMON) flow/tile/scan_stitch.tcl,))
 $(eval $(call layout_stage,$(TILE_DIR),placed,$(TILE_DIR)/placed.odb,flow/tile/detail_place.tcl,\
-  $(TILE_DIR)/scan_stitch.odb $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/detail_place.tcl,SDC=$(TILE_SDC)))
+  $(TILE_DIR)/scan_stitch.odb $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/detail_place.tcl,SDC=$(TILE_SDC) CORE_PERIOD=$(CORE_PERIOD)))
 $(eval $(call layout_stage,$(TILE_DIR),timing,$(TILE_DIR)/reports/placed_timing.rpt,flow/tile/timing.tcl,\
-  $(TILE_DIR)/placed.odb $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/timing.tcl,SDC=$(TILE_SDC)))
+  $(TILE_DIR)/placed.odb $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/timing.tcl,SDC=$(TILE_SDC) CORE_PERIOD=$(CORE_PERIOD)))
 $(eval $(call layout_stage,$(TILE_DIR),abstract_slow,$(TILE_DIR)/$(TILE)_slow.lib,flow/tile/abstract.tcl,\
-  $(TILE_DIR)/placed.odb $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/abstract.tcl,SDC=$(TILE_SDC) CORNER=slow))
+  $(TILE_DIR)/placed.odb $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/abstract.tcl,SDC=$(TILE_SDC) CORE_PERIOD=$(CORE_PERIOD) CORNER=slow))
 $(eval $(call layout_stage,$(TILE_DIR),abstract_typical,$(TILE_DIR)/$(TILE)_typical.lib,flow/tile/abstract.tcl,\
-  $(TILE_DIR)/placed.odb $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/abstract.tcl,SDC=$(TILE_SDC) CORNER=typical))
+  $(TILE_DIR)/placed.odb $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/abstract.tcl,SDC=$(TILE_SDC) CORE_PERIOD=$(CORE_PERIOD) CORNER=typical))
 $(eval $(call layout_stage,$(TILE_DIR),abstract_fast,$(TILE_DIR)/$(TILE)_fast.lib,flow/tile/abstract.tcl,\
-  $(TILE_DIR)/placed.odb $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/abstract.tcl,SDC=$(TILE_SDC) CORNER=fast))
+  $(TILE_DIR)/placed.odb $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/abstract.tcl,SDC=$(TILE_SDC) CORE_PERIOD=$(CORE_PERIOD) CORNER=fast))
 $(eval $(call layout_stage,$(TILE_DIR),netlist,$(TILE_DIR)/$(FINAL_STAGE).v,flow/tile/netlist.tcl,\
   $(TILE_DIR)/$(FINAL_STAGE).odb $(LAYOUT_COMMON) flow/tile/netlist.tcl,STAGE=$(FINAL_STAGE)))
 $(eval $(call picture_stage,$(TILE_DIR),tile,\
@@ -112,13 +112,13 @@ $(TILE_DIR)/$(TILE).lef: $(TILE_DIR)/$(TILE)_slow.lib ;
 
 # Clock tree and routing
 $(eval $(call layout_stage,$(TILE_DIR),cts,$(TILE_DIR)/cts.odb,flow/tile/cts.tcl,\
-  $(TILE_DIR)/placed.odb $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/cts.tcl,SDC=$(TILE_SDC) PRE_ROUTE_HOLD=$(PRE_ROUTE_HOLD)))
+  $(TILE_DIR)/placed.odb $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/cts.tcl,SDC=$(TILE_SDC) CORE_PERIOD=$(CORE_PERIOD) PRE_ROUTE_HOLD=$(PRE_ROUTE_HOLD)))
 $(eval $(call layout_stage,$(TILE_DIR),global_route,$(TILE_DIR)/global_route.odb,flow/tile/global_route.tcl,\
-  $(TILE_DIR)/cts.odb $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/global_route.tcl,SDC=$(TILE_SDC) PRE_ROUTE_HOLD=$(PRE_ROUTE_HOLD)))
+  $(TILE_DIR)/cts.odb $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/global_route.tcl,SDC=$(TILE_SDC) CORE_PERIOD=$(CORE_PERIOD) PRE_ROUTE_HOLD=$(PRE_ROUTE_HOLD)))
 $(eval $(call layout_stage,$(TILE_DIR),detail_route,$(TILE_DIR)/detail_route.odb,flow/tile/detail_route.tcl,\
-  $(TILE_DIR)/global_route.odb $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/detail_route.tcl,SDC=$(TILE_SDC)))
+  $(TILE_DIR)/global_route.odb $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/detail_route.tcl,SDC=$(TILE_SDC) CORE_PERIOD=$(CORE_PERIOD)))
 $(eval $(call layout_stage,$(TILE_DIR),eco,$(TILE_DIR)/eco.odb,flow/tile/eco.tcl,\
-  $(TILE_DIR)/detail_route.odb $(TILE_DIR)/detail_route.spef $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/eco.tcl,SDC=$(TILE_SDC)))
+  $(TILE_DIR)/detail_route.odb $(TILE_DIR)/detail_route.spef $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/eco.tcl,SDC=$(TILE_SDC) CORE_PERIOD=$(CORE_PERIOD)))
 $(eval $(call layout_stage,$(TILE_DIR),final,$(TILE_DIR)/final.odb,flow/tile/final.tcl,\
   $(TILE_DIR)/eco.odb $(LAYOUT_COMMON) flow/tile/final.tcl,))
 $(eval $(call gds_stage,$(TILE_DIR),$(KIT_LEFS),$(KIT_GDS)))
@@ -126,7 +126,7 @@ $(eval $(call gds_stage,$(TILE_DIR),$(KIT_LEFS),$(KIT_GDS)))
 # Timing views of the routed tile, with its clock tree on extracted wires
 $(foreach corner,slow typical fast,$(eval $(call layout_stage,$(TILE_DIR),abstract_final_$(corner),$(TILE_DIR)/$(TILE)_final_$(corner).lib,\
   flow/tile/abstract.tcl,$(TILE_DIR)/final.odb $(TILE_DIR)/final.spef $(TILE_SDC) $(LAYOUT_COMMON) flow/tile/abstract.tcl,\
-  SDC=$(TILE_SDC) CORNER=$(corner) STAGE=final)))
+  SDC=$(TILE_SDC) CORE_PERIOD=$(CORE_PERIOD) CORNER=$(corner) STAGE=final)))
 $(TILE_DIR)/final.spef: $(TILE_DIR)/final.odb ;
 $(TILE_DIR)/detail_route.spef: $(TILE_DIR)/detail_route.odb ;
 
@@ -136,19 +136,19 @@ $(TILE_DIR)/detail_route.spef: $(TILE_DIR)/detail_route.odb ;
 TOP_VIEWS := $(TILE_DIR)/$(TILE).lef $(TILE_DIR)/$(TILE)_slow.lib
 
 $(eval $(call layout_stage,$(TOP_DIR),floorplan,$(TOP_DIR)/floorplan.odb,flow/top/floorplan.tcl,\
-  $(TOP_DIR)/synth.v $(TOP_SDC) $(TOP_VIEWS) $(LAYOUT_COMMON) flow/top/floorplan.tcl,SDC=$(TOP_SDC)))
+  $(TOP_DIR)/synth.v $(TOP_SDC) $(TOP_VIEWS) $(LAYOUT_COMMON) flow/top/floorplan.tcl,SDC=$(TOP_SDC) CORE_PERIOD=$(CORE_PERIOD)))
 $(eval $(call layout_stage,$(TOP_DIR),power,$(TOP_DIR)/power.odb,flow/top/power.tcl,\
   $(TOP_DIR)/floorplan.odb $(LAYOUT_COMMON) flow/top/power.tcl,))
 $(eval $(call layout_stage,$(TOP_DIR),scan_swap,$(TOP_DIR)/scan_swap.odb,flow/top/scan_swap.tcl,\
   $(TOP_DIR)/power.odb $(LAYOUT_COMMON) flow/top/scan_swap.tcl,))
 $(eval $(call layout_stage,$(TOP_DIR),global_place,$(TOP_DIR)/global_place.odb,flow/top/global_place.tcl,\
-  $(TOP_DIR)/scan_swap.odb $(TOP_SDC) $(TOP_VIEWS) $(LAYOUT_COMMON) flow/top/global_place.tcl,SDC=$(TOP_SDC)))
+  $(TOP_DIR)/scan_swap.odb $(TOP_SDC) $(TOP_VIEWS) $(LAYOUT_COMMON) flow/top/global_place.tcl,SDC=$(TOP_SDC) CORE_PERIOD=$(CORE_PERIOD)))
 $(eval $(call layout_stage,$(TOP_DIR),scan_stitch,$(TOP_DIR)/scan_stitch.odb,flow/top/scan_stitch.tcl,\
   $(TOP_DIR)/global_place.odb $(LAYOUT_COMMON) flow/top/scan_stitch.tcl,))
 $(eval $(call layout_stage,$(TOP_DIR),placed,$(TOP_DIR)/placed.odb,flow/top/detail_place.tcl,\
-  $(TOP_DIR)/scan_stitch.odb $(TOP_SDC) $(TOP_VIEWS) $(LAYOUT_COMMON) flow/top/detail_place.tcl,SDC=$(TOP_SDC)))
+  $(TOP_DIR)/scan_stitch.odb $(TOP_SDC) $(TOP_VIEWS) $(LAYOUT_COMMON) flow/top/detail_place.tcl,SDC=$(TOP_SDC) CORE_PERIOD=$(CORE_PERIOD)))
 $(eval $(call layout_stage,$(TOP_DIR),timing,$(TOP_DIR)/reports/placed_timing.rpt,flow/top/timing.tcl,\
-  $(TOP_DIR)/placed.odb $(TOP_SDC) $(TOP_VIEWS) $(LAYOUT_COMMON) flow/top/timing.tcl,SDC=$(TOP_SDC)))
+  $(TOP_DIR)/placed.odb $(TOP_SDC) $(TOP_VIEWS) $(LAYOUT_COMMON) flow/top/timing.tcl,SDC=$(TOP_SDC) CORE_PERIOD=$(CORE_PERIOD)))
 $(eval $(call layout_stage,$(TOP_DIR),netlist,$(TOP_DIR)/$(FINAL_STAGE).v,flow/top/netlist.tcl,\
   $(TOP_DIR)/$(FINAL_STAGE).odb $(LAYOUT_COMMON) flow/top/netlist.tcl,STAGE=$(FINAL_STAGE)))
 $(eval $(call picture_stage,$(TOP_DIR),top,\
@@ -160,15 +160,15 @@ $(TOP_DIR)/%.def: $(TOP_DIR)/%.odb ;
 TOP_ROUTE_VIEWS := $(TILE_DIR)/$(TILE).lef $(TILE_DIR)/$(TILE)_final_slow.lib $(TILE_DIR)/$(TILE)_final_fast.lib
 
 $(eval $(call layout_stage,$(TOP_DIR),cts,$(TOP_DIR)/cts.odb,flow/top/cts.tcl,\
-  $(TOP_DIR)/placed.odb $(TOP_SDC) $(TOP_ROUTE_VIEWS) $(LAYOUT_COMMON) flow/top/cts.tcl,SDC=$(TOP_SDC)))
+  $(TOP_DIR)/placed.odb $(TOP_SDC) $(TOP_ROUTE_VIEWS) $(LAYOUT_COMMON) flow/top/cts.tcl,SDC=$(TOP_SDC) CORE_PERIOD=$(CORE_PERIOD)))
 $(eval $(call layout_stage,$(TOP_DIR),hold,$(TOP_DIR)/hold.odb,flow/top/hold.tcl,\
-  $(TOP_DIR)/cts.odb $(TOP_SDC) $(TOP_ROUTE_VIEWS) $(LAYOUT_COMMON) flow/top/hold.tcl,SDC=$(TOP_SDC)))
+  $(TOP_DIR)/cts.odb $(TOP_SDC) $(TOP_ROUTE_VIEWS) $(LAYOUT_COMMON) flow/top/hold.tcl,SDC=$(TOP_SDC) CORE_PERIOD=$(CORE_PERIOD)))
 $(eval $(call layout_stage,$(TOP_DIR),global_route,$(TOP_DIR)/global_route.odb,flow/top/global_route.tcl,\
-  $(TOP_DIR)/hold.odb $(TOP_SDC) $(TOP_ROUTE_VIEWS) $(LAYOUT_COMMON) flow/top/global_route.tcl,SDC=$(TOP_SDC)))
+  $(TOP_DIR)/hold.odb $(TOP_SDC) $(TOP_ROUTE_VIEWS) $(LAYOUT_COMMON) flow/top/global_route.tcl,SDC=$(TOP_SDC) CORE_PERIOD=$(CORE_PERIOD)))
 $(eval $(call layout_stage,$(TOP_DIR),detail_route,$(TOP_DIR)/detail_route.odb,flow/top/detail_route.tcl,\
-  $(TOP_DIR)/global_route.odb $(TOP_SDC) $(TOP_ROUTE_VIEWS) $(LAYOUT_COMMON) flow/top/detail_route.tcl,SDC=$(TOP_SDC)))
+  $(TOP_DIR)/global_route.odb $(TOP_SDC) $(TOP_ROUTE_VIEWS) $(LAYOUT_COMMON) flow/top/detail_route.tcl,SDC=$(TOP_SDC) CORE_PERIOD=$(CORE_PERIOD)))
 $(eval $(call layout_stage,$(TOP_DIR),eco,$(TOP_DIR)/eco.odb,flow/top/eco.tcl,\
-  $(TOP_DIR)/detail_route.odb $(TOP_DIR)/detail_route.spef $(TOP_SDC) $(TOP_ROUTE_VIEWS) $(LAYOUT_COMMON) flow/top/eco.tcl,SDC=$(TOP_SDC)))
+  $(TOP_DIR)/detail_route.odb $(TOP_DIR)/detail_route.spef $(TOP_SDC) $(TOP_ROUTE_VIEWS) $(LAYOUT_COMMON) flow/top/eco.tcl,SDC=$(TOP_SDC) CORE_PERIOD=$(CORE_PERIOD)))
 $(eval $(call layout_stage,$(TOP_DIR),final,$(TOP_DIR)/final.odb,flow/top/final.tcl,\
   $(TOP_DIR)/eco.odb $(TILE_DIR)/$(TILE).lef $(LAYOUT_COMMON) flow/top/final.tcl,))
 $(eval $(call gds_stage,$(TOP_DIR),$(KIT_LEFS) $(TILE_DIR)/$(TILE).lef,$(KIT_GDS) $(TILE_DIR)/final.gds))
@@ -176,7 +176,7 @@ $(eval $(call gds_stage,$(TOP_DIR),$(KIT_LEFS) $(TILE_DIR)/$(TILE).lef,$(KIT_GDS
 # Views of the routed block for the chip top
 $(foreach corner,slow typical fast,$(eval $(call layout_stage,$(TOP_DIR),abstract_$(corner),$(TOP_DIR)/$(TOP)_$(corner).lib,\
   flow/top/abstract.tcl,$(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_SDC) $(TOP_ROUTE_VIEWS) $(TILE_DIR)/$(TILE)_final_typical.lib \
-  $(LAYOUT_COMMON) flow/top/abstract.tcl,SDC=$(TOP_SDC) CORNER=$(corner))))
+  $(LAYOUT_COMMON) flow/top/abstract.tcl,SDC=$(TOP_SDC) CORE_PERIOD=$(CORE_PERIOD) CORNER=$(corner))))
 $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb ;
 $(TOP_DIR)/detail_route.spef: $(TOP_DIR)/detail_route.odb ;
 $(TOP_DIR)/$(TOP).lef: $(TOP_DIR)/$(TOP)_slow.lib ;

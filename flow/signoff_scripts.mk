@@ -32,13 +32,22 @@ flat-netlists:
 # -----------------------------------------------------------------------------
 # Flat timing, slow and fast corners, functional and shift modes
 # -----------------------------------------------------------------------------
+# Both speed grades on the one layout, as GRADE:PERIOD_PS, each in a folder
+# of its own
+FLAT_GRADES := 1300:769 1200:833
+
 flat-timing: flat-netlists
-	@start=$$(date +%s); \
-	  $(FLAT_ENV) $(PNR) flow/flat_timing.tcl 2>&1 | tee $(FLAT_DIR)/logs/flat_timing.log | \
-	    grep -E '^(session|sessions|FAIL|corner|slow|fast|flat timing)'; \
-	  status=$${PIPESTATUS[0]}; \
-	  echo "run time: $$(( $$(date +%s) - start )) s" | tee -a $(FLAT_DIR)/logs/flat_timing.log; \
-	  grep -q '^flat timing: PASS' $(FLAT_DIR)/flat_timing.txt || status=1; \
+	@status=0; \
+	  for grade in $(FLAT_GRADES); do \
+	    dir=$(FLAT_DIR)/grade_$${grade%%:*}; mkdir -p $$dir/logs; rm -f $$dir/flat_timing.txt; \
+	    echo "flat timing at $${grade#*:} ps"; \
+	    start=$$(date +%s); \
+	    $(FLAT_ENV) FLAT_DIR=$$dir CORE_PERIOD=$${grade#*:} $(PNR) flow/flat_timing.tcl 2>&1 | \
+	      tee $$dir/logs/flat_timing.log | grep -E '^(session|sessions|FAIL|corner|slow|fast|flat timing)'; \
+	    test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	    echo "run time: $$(( $$(date +%s) - start )) s" | tee -a $$dir/logs/flat_timing.log; \
+	    grep -q '^flat timing: PASS' $$dir/flat_timing.txt || status=1; \
+	  done; \
 	  exit $$status
 
 # Both runs must fail, each for its own reason: a SPEF of another design
@@ -96,8 +105,8 @@ worst_paths = python3 scripts/worst_paths.py --level $(1) --run $(2) --out $(3)
 
 worst-paths:
 	@mkdir -p $(WORST_PATHS_DIR)
-	@for level in $(TILE) $(TOP); do \
-	  $(call worst_paths,$$level,$(BUILD_DIR)/signoff/$$level,$(WORST_PATHS_DIR)/worst_paths_$$level.rst) || exit 1; \
+	@for config in $(TILE_CONFIGS) $(TOP_CONFIGS); do \
+	  $(call worst_paths,$$config,$(BUILD_DIR)/signoff/$$config,$(WORST_PATHS_DIR)/worst_paths_$$config.rst) || exit 1; \
 	done
 
 # The tile's functional hold report, with the slack line of its first path

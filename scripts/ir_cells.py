@@ -47,8 +47,9 @@ def mismatch(names, table, label):
 
 def collect(args):
     analysis = read_analysis(args.report)
-    if analysis.level != args.level:
-        raise TableError(f"{args.report} is the report of {analysis.level}, not of {args.level}")
+    config = args.config or args.level
+    if analysis.level != config:
+        raise TableError(f"{args.report} is the report of {analysis.level}, not of {config}")
     supply = read_supply(os.path.join(args.ir, "VDD.log"))
     ground = read_supply(os.path.join(args.ir, "VSS.log"))
     vdd_path = os.path.join(args.ir, "VDD.voltage.csv")
@@ -103,6 +104,7 @@ def collect(args):
 def main():
     parser = argparse.ArgumentParser(description="Write the static IR drop of every instance of a level.")
     parser.add_argument("--level", required=True)
+    parser.add_argument("--config", help="name of the sign-off configuration, the level's by default")
     parser.add_argument("--ir", required=True, help="ir folder of the level's sign-off run")
     parser.add_argument("--report", required=True, help="report.json of the same run")
     parser.add_argument("--layout", required=True, help="routed DEF that is handed off")

@@ -14,10 +14,12 @@ gds   = "build/egress_sched/final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/egress_sched.func.sdc"]
+vars = { CORE_PERIOD = "833" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/egress_sched.shift.sdc"]
+vars = { CORE_PERIOD = "833" }
 
 # Hardened tile, from its routed layout
 [[macro]]

@@ -14,10 +14,12 @@ gds   = "build/sched_tile/final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/sched_tile.func.sdc"]
+vars = { CORE_PERIOD = "833" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/sched_tile.shift.sdc"]
+vars = { CORE_PERIOD = "833" }
 
 # Tile port budgets, from the top's wire budget (specification section 9.2)
 [[timing.port]]
