@@ -41,6 +41,7 @@ set corner_tag(fast)     FF
 # M7 track pitch (0.064), so tile origins land on sites and M7 tracks at once.
 set x_grid            1.728
 set tile_utilization  0.64
+set tile_outline      {96.768 99.090}
 set tile_core_space   {1.08 0 0 0}
 set tile_halo         1.08
 set tap_distance      25.0

@@ -24,7 +24,7 @@ set db    [ord::get_db]
 # Cell area with scan flops
 #------------------------------------------------------------------------------
 # Every DFFHQN flop becomes the SDFH of the same drive and Vt after the
-# floorplan, so the outline is sized from the swapped area.
+# floorplan, so the start utilization counts the swapped area.
 set cell_area  0.0
 set flop_count 0
 foreach inst [$block getInsts] {
@@ -36,32 +36,26 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set core_area [expr {$cell_area / $tile_utilization}]
 
 #------------------------------------------------------------------------------
 # Outline
 #------------------------------------------------------------------------------
-# The width plus the channel to the next tile must be whole M7 strap pitches.
-# Of the widths that allow a channel between channel_min and channel_max, the
-# one nearest a square core is taken.
-set ideal_width [expr {sqrt($core_area)}]
-set best_width  0.0
-set best_channel 0.0
-for {set pitches 1} {$pitches * $m7_pitch < 2 * $ideal_width + $channel_max} {incr pitches} {
-  for {set channel $channel_min} {$channel <= $channel_max + 1e-6} {set channel [expr {$channel + $x_grid}]} {
-    set width [expr {$pitches * $m7_pitch - $channel}]
-    if {abs($width - $ideal_width) < abs($best_width - $ideal_width)} {
-      set best_width   $width
-      set best_channel $channel
-    }
-  }
-}
-set core_width  $best_width
-set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
-
+# The outline went to the chip top at RTL freeze and is fixed since. It was
+# sized as a near-square core at the planned start utilization, with a width
+# that leaves a whole number of M7 strap pitches with the channel to the next
+# tile. A later netlist must still start within one point of that plan.
+lassign $tile_outline die_width die_height
 lassign $tile_core_space space_bottom space_top space_left space_right
-set die_width  [expr {$core_width + $space_left + $space_right}]
-set die_height [expr {$core_height + $space_bottom + $space_top}]
+set core_width  [expr {$die_width - $space_left - $space_right}]
+set core_height [expr {$die_height - $space_bottom - $space_top}]
+set start_utilization [expr {$cell_area / ($core_width * $core_height)}]
+if {abs($start_utilization - $tile_utilization) > 0.01} {
+  error [format "start utilization %.2f %% is more than one point from the planned %.0f %%" \
+    [expr {100.0 * $start_utilization}] [expr {100.0 * $tile_utilization}]]
+}
+
+set column_pitch [expr {ceil(($die_width + $channel_min - 1e-6) / $m7_pitch) * $m7_pitch}]
+set channel      [expr {$column_pitch - $die_width}]
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -77,7 +71,7 @@ puts $summary [format "%-26s %10.1f um2" "core area"          [expr {$core_width
 puts $summary [format "%-26s %10.2f %%" "start utilization"   [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 puts $summary [format "%-26s %10.3f um" "die width"           $die_width]
 puts $summary [format "%-26s %10.3f um" "die height"          $die_height]
-puts $summary [format "%-26s %10.3f um" "channel to next tile" $best_channel]
+puts $summary [format "%-26s %10.3f um" "channel to next tile" $channel]
 close $summary
 
 #------------------------------------------------------------------------------
