@@ -260,13 +260,13 @@ floorplan-check-bad:
 # -----------------------------------------------------------------------------
 # Comparison with the layouts held by the chip top
 # -----------------------------------------------------------------------------
-# Release 1.1 fixed the outline, pins, tile arrangement and power grid that
-# the chip top holds. Its levels are laid out again from its own commit, and
-# the routed levels here must keep their supply wires, pins, pin order and
-# outline, and the block its tile placements.
+# Release 1.3 holds the outline, pins, tile arrangement and power grid that
+# the chip top holds, as fixed at release 1.1. Its levels are laid out again
+# from its own commit, and the routed levels here must keep their supply
+# wires, pins, pin order and outline, and the block its tile placements.
 grid_compare = python3 scripts/grid_compare.py --start $(1) --final $(2)
 
-RELEASE_BASE     ?= 9f139c4
+RELEASE_BASE     ?= fc55d0b
 RELEASE_BASE_DIR ?= $(BUILD_DIR)/release-base
 RELEASE_BASE_OUT  = $(RELEASE_BASE_DIR)/src/build
 
@@ -282,9 +282,9 @@ $(RELEASE_BASE_DIR)/ready: $(RELEASE_BASE_DIR).sum
 
 .PHONY: release-compare release-compare-bad
 release-compare: $(RELEASE_BASE_DIR)/ready $(TILE_DIR)/final.def $(TOP_DIR)/final.def
-	@echo "$(TILE) against release 1.1 ($(RELEASE_BASE))"
+	@echo "$(TILE) against release 1.3 ($(RELEASE_BASE))"
 	@$(call grid_compare,$(RELEASE_BASE_OUT)/$(TILE)/final.def,$(TILE_DIR)/final.def)
-	@echo "$(TOP) against release 1.1 ($(RELEASE_BASE))"
+	@echo "$(TOP) against release 1.3 ($(RELEASE_BASE))"
 	@$(call grid_compare,$(RELEASE_BASE_OUT)/$(TOP)/final.def,$(TOP_DIR)/final.def) --instances 'u_tile_?'
 
 # Copies of the routed tile with one VDD strap or one signal pin moved by one
