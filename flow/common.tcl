@@ -840,11 +840,40 @@ proc route_in_detail {design drc_report} {
   puts "router violations: [count_markers $drc_report]"
 }
 
+# On the same routed tile and rules, the router's own extraction gave 12.5%
+# more wire capacitance than the sign-off's and 43% of its resistance, and
+# its timer read the tile's setup 9 ps short. The wires are extracted by
+# OpenROAD from a DEF of the routed level instead, as the sign-off does, in
+# a session started with EXTRACT_SESSION. A level with tiles needs the
+# tile's LEF.
+proc write_extraction {dir stage} {
+  set command [env_or EXTRACT_SESSION ""]
+  if {$command eq ""} {
+    error "EXTRACT_SESSION names no command to start an extraction"
+  }
+  set def $dir/$stage.extract.def
+  write_def $def
+  set lefs [expr {[file exists $dir/../sched_tile/sched_tile.lef] && [file tail $dir] ne "sched_tile" \
+    ? [list [file normalize $dir/../sched_tile/sched_tile.lef]] : {}}]
+  set ::env(EXTRACT_DEF)  $def
+  set ::env(EXTRACT_SPEF) $dir/$stage.spef
+  set ::env(EXTRACT_LEFS) $lefs
+  set log $dir/logs/${stage}_extract.log
+  file mkdir [file dirname $log]
+  if {[catch {exec {*}$command $::flow_dir/extract.tcl > $log 2>@1} message]} {
+    error "extraction of $stage failed, see $log: $message"
+  }
+  unset ::env(EXTRACT_DEF) ::env(EXTRACT_SPEF) ::env(EXTRACT_LEFS)
+  file delete $def
+  if {![file exists $dir/$stage.spef]} {
+    error "extraction of $stage wrote no $dir/$stage.spef"
+  }
+}
+
 # The timer takes the extracted wires by way of a SPEF file. The SDC is read
 # again on them, since the port delays follow the mean clock arrival.
 proc extract_wires {dir sdc stage} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $dir/$stage.spef
+  write_extraction $dir $stage
   read_spef $dir/$stage.spef
   read_clocked_sdc $sdc
 }

@@ -5,8 +5,11 @@
 TILE_SDC := constraints/$(TILE).func.sdc
 TOP_SDC  := constraints/$(TOP).func.sdc
 
-LAYOUT_COMMON := flow/common.tcl tools/layout_hooks.tcl
-LAYOUT_ENV     = LAYOUT_BUILD=$(BUILD_DIR) THREADS=$(THREADS)
+LAYOUT_COMMON := flow/common.tcl tools/layout_hooks.tcl flow/extract.tcl
+
+# Routed wires are extracted by OpenROAD, whose figures the sign-off uses
+LAYOUT_EXTRACT ?= openroad -no_init -no_splash -exit -threads $(THREADS)
+LAYOUT_ENV      = LAYOUT_BUILD=$(BUILD_DIR) THREADS=$(THREADS) EXTRACT_SESSION="$(LAYOUT_EXTRACT)"
 IMAGE_DIR     ?= doc/images
 
 # Pictures need a viewer with a display, which the router lacks

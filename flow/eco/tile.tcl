@@ -102,8 +102,7 @@ puts "router violations: [count_markers $dir/reports/final_drc.rpt] after fill"
 # Figures
 #------------------------------------------------------------------------------
 report_eco_cells $start_cells $dir/reports/eco_cells.txt
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $dir/final.spef
+write_extraction $dir final
 read_spef $dir/final.spef
 read_clocked_sdc $sdc
 report_touched_ends $ends routed

@@ -104,6 +104,4 @@ puts "cells: $cells placed, [format %.1f [expr {100.0 * $held_area / $core_area}
 #------------------------------------------------------------------------------
 # Parasitics for the views
 #------------------------------------------------------------------------------
-# Extraction drops the router's patches, so it comes after the save.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $dir/final.spef
+write_extraction $dir final
