@@ -265,6 +265,9 @@ foreach line $source_lines {
     if {![info exists ::env($setting)]} {
       fail "$source_sdc reads $setting, which the environment does not set"
     }
+    if {[string match "#*" [string trimleft [lindex $output end]]]} {
+      set output [lreplace $output end end "${indent}# $setting of this file's grade, written in at hand-off"]
+    }
     lappend output "${indent}set $variable $::env($setting)"
     incr resolved
     continue
