@@ -325,3 +325,53 @@ placement on.
      - none
      - 0
      - 2,547.7
+   * - `016 <016-first-769.rst>`__
+     - tile
+     - 3a852d3
+     - detailed routing, outline grew to 99.900 um
+     - +14.1 (router)
+     - 0
+     - +10.7 (router, fast)
+     - none
+     - 0
+     - not read
+   * - `016 <016-first-769.rst>`__
+     - tile
+     - 9c09256
+     - sign-off timing checks at 769 ps
+     - +22.2
+     - 0
+     - +10.5 (fast)
+     - none
+     - 0
+     - 6,434.9
+   * - `016 <016-first-769.rst>`__
+     - top
+     - 9c09256
+     - sign-off timing checks at 769 ps
+     - +21.3
+     - 0
+     - +6.7 (fast)
+     - none
+     - 0
+     - 2,522.6
+   * - `017 <017-extraction.rst>`__
+     - tile
+     - 5979d47
+     - sign-off timing checks at 769 ps
+     - +22.2
+     - 0
+     - +10.5 (fast)
+     - none
+     - 0
+     - 6,436.5
+   * - `017 <017-extraction.rst>`__
+     - top
+     - 5979d47
+     - sign-off timing checks at 769 ps
+     - +16.9
+     - 0
+     - +7.9 (fast)
+     - none
+     - 0
+     - 2,567.0
