@@ -77,3 +77,10 @@ reason = "reply data held still from the acknowledge until the request falls, lo
 top      = "egress_sched_clock_tb"
 files    = ["model/sched_model_pkg.sv", "model/egress_model_pkg.sv", "tb/egress_sched_tb.sv", "tb/tile_clock_check.sv", "tb/egress_sched_clock_tb.sv"]
 plusargs = ["+test=idle_gaps,long_wait"]
+
+# Every tile's ring registers read over the block's ports after a core reset
+# and after counted traffic (doc/interface.rst, section 4)
+[[extra_bench]]
+top      = "egress_sched_counts_tb"
+files    = ["tests/bench/egress_sched_counts_tb.sv"]
+plusargs = ["+period_ns=0.833"]
