@@ -320,7 +320,7 @@ IR_LEVELS    ?= $(TILE) $(TOP)
 IR_MAPS_WORK ?= $(BUILD_DIR)/ir_maps
 
 # $(call ir_map,LEVEL,NET,VOLTAGES,OUT)
-ir_map = $(PLOT_PYTHON) scripts/ir_map.py --level $(1)$(GRADE) --net $(2) --voltages $(3) \
+ir_map = $(PLOT_PYTHON) scripts/ir_map.py --level $(1) --config $(1)$(GRADE) --net $(2) --voltages $(3) \
          --log $(BUILD_DIR)/signoff/$(1)$(GRADE)/ir/$(2).log --report $(BUILD_DIR)/signoff/$(1)$(GRADE)/report.json \
          --layout $(BUILD_DIR)/$(1)/final.def --blocks $(TILE_DIR)/$(TILE).lef --out $(4)
 
@@ -329,7 +329,7 @@ ir-maps: $(PLOT_ENV)/ready
 	@mkdir -p $(IMAGE_DIR)
 	@for level in $(IR_LEVELS); do \
 	  for net in VDD VSS; do \
-	    $(call ir_map,$$level,$$net,$(BUILD_DIR)/signoff/$$level$(GRADE)/ir/$$net.voltage.csv,$(IMAGE_DIR)/ir_$${level}_$$net.png) || exit 1; \
+	    $(call ir_map,$${level},$$net,$(BUILD_DIR)/signoff/$${level}$(GRADE)/ir/$$net.voltage.csv,$(IMAGE_DIR)/ir_$${level}_$$net.png) || exit 1; \
 	  done; \
 	done
 

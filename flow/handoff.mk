@@ -89,7 +89,7 @@ ir_cells = python3 scripts/ir_cells.py --level $(1) --config $(1)$(GRADE) --ir $
 handoff-ir:
 	@for level in $(IR_CELL_LEVELS); do \
 	  mkdir -p $(HANDOFF_DIR)/$$level; \
-	  $(call ir_cells,$$level,$(BUILD_DIR)/signoff/$$level$(GRADE)/ir,$(HANDOFF_DIR)/$$level/$$level.ir_drop.csv) || exit 1; \
+	  $(call ir_cells,$${level},$(BUILD_DIR)/signoff/$${level}$(GRADE)/ir,$(HANDOFF_DIR)/$${level}/$${level}.ir_drop.csv) || exit 1; \
 	done
 
 # The tile's VDD table, with one clock gate renamed, must be refused

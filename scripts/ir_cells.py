@@ -48,8 +48,10 @@ def mismatch(names, table, label):
 def collect(args):
     analysis = read_analysis(args.report)
     config = args.config or args.level
-    if analysis.level != config:
-        raise TableError(f"{args.report} is the report of {analysis.level}, not of {config}")
+    if analysis.level != args.level:
+        raise TableError(f"{args.report} is the report of {analysis.level}, not of {args.level}")
+    if analysis.name != config:
+        raise TableError(f"{args.report} is the report of the configuration {analysis.name}, not of {config}")
     supply = read_supply(os.path.join(args.ir, "VDD.log"))
     ground = read_supply(os.path.join(args.ir, "VSS.log"))
     vdd_path = os.path.join(args.ir, "VDD.voltage.csv")

@@ -28,8 +28,11 @@ BINS_ACROSS = 100
 
 def draw(args):
     analysis = read_analysis(args.report)
+    config = args.config or args.level
     if analysis.level != args.level:
         raise TableError(f"{args.report} is the report of {analysis.level}, not of {args.level}")
+    if analysis.name != config:
+        raise TableError(f"{args.report} is the report of the configuration {analysis.name}, not of {config}")
     supply = read_supply(args.log)
     pins = read_pins(args.voltages)
     layout = read_layout(args.layout)
@@ -103,7 +106,7 @@ def draw(args):
 
     # Caption
     power = f"{analysis.power_mw:.3g} mW"
-    title = f"{args.level} {args.net}, {analysis.corner}, {power}, worst drop {worst_drop:.2f} mV"
+    title = f"{config} {args.net}, {analysis.corner}, {power}, worst drop {worst_drop:.2f} mV"
     figure.text(LEFT / figure_width, 1 - 0.35 / figure_height, title, fontsize=14, weight="bold", va="center")
     detail = (f"Static drop at the {len(pins):,} supply pins of the sign-off run's IR analysis, "
               f"worst (x) at ({pins[worst].x:.2f}, {pins[worst].y:.2f}) um")
@@ -121,6 +124,7 @@ def draw(args):
 def main():
     parser = argparse.ArgumentParser(description="Draw the static IR drop of one supply net.")
     parser.add_argument("--level", required=True)
+    parser.add_argument("--config", help="sign-off configuration of the run, if not named after the level")
     parser.add_argument("--net", required=True)
     parser.add_argument("--voltages", required=True, help="NET.voltage.csv of the sign-off's IR check")
     parser.add_argument("--log", required=True, help="NET.log of the same analysis, for the supply voltage")

@@ -11,7 +11,7 @@ from collections import namedtuple
 VOLTAGE_COLUMNS = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 
 Pin = namedtuple("Pin", "instance x y volts")
-Analysis = namedtuple("Analysis", "level power_mw corner verdict inputs")
+Analysis = namedtuple("Analysis", "level name power_mw corner verdict inputs")
 Component = namedtuple("Component", "master x y orient")
 Layout = namedtuple("Layout", "die row_height components")
 
@@ -85,10 +85,10 @@ def read_analysis(path):
     if not match:
         raise TableError(f"{path} names no corner in its power check")
 
-    # The level is the design's top, which a configuration of a changed
-    # level (sched_tile_eco) shares with the released one
-    return Analysis(report.get("top", ""), float(power), match.group(1), report.get("verdict", ""),
-                    report.get("inputs", {}))
+    # The level is the design's top, which each configuration of a level
+    # shares (sched_tile, sched_tile_1300); the name is the configuration's
+    return Analysis(report.get("top", ""), report.get("name", ""), float(power), match.group(1),
+                    report.get("verdict", ""), report.get("inputs", {}))
 
 
 # -----------------------------------------------------------------------------

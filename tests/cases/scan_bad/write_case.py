@@ -3,7 +3,8 @@
 # write_case.py  Stitched netlist with faulty scan chains
 # =============================================================================
 # Tile: the second flop of chain 0 is taken off the chain, which is then one
-# flop short, and the first flop of chain 1 has its scan input left open.
+# flop short, and the first flop of chain 1 has its scan input left open. A
+# chain starts at its port or behind the buffers that repair put there.
 # Block: scan inputs 7 and 8 of u_tile_0 are swapped.
 
 import re
@@ -32,6 +33,22 @@ def flop_reading(text, net):
     return statement_at(text, found[0])
 
 
+def chain_head(text, port):
+    """The net that the first flop of a chain reads on SI: the port itself,
+    or the output of the buffers that repair put behind it."""
+    net = port
+    for _ in range(8):
+        if re.search(r"\.SI\(\s*" + re.escape(net) + r"\s*\)", text):
+            return net
+        buffers = [match for match in re.finditer(r"\b(?:BUF|HB)\w*\s+\S+\s*\(\s*\.A\(\s*" + re.escape(net) + r"\s*\)",
+                                                  text)]
+        if len(buffers) != 1:
+            raise SystemExit(f"{len(buffers)} buffers and no scan input read {net}, the case needs one of either")
+        start, end = statement_at(text, buffers[0].end())
+        net = pin_net(text[start:end], "Y")
+    raise SystemExit(f"more than eight buffers behind {port}")
+
+
 def replace_in(text, span, old, new):
     start, end = span
     statement = text[start:end]
@@ -41,7 +58,7 @@ def replace_in(text, span, old, new):
 
 
 def tile_case(text):
-    first = flop_reading(text, "scan_in[0]")
+    first = flop_reading(text, chain_head(text, "scan_in[0]"))
     first_out = pin_net(text[slice(*first)], "QN")
     second = flop_reading(text, first_out)
     third = flop_reading(text, pin_net(text[slice(*second)], "QN"))
@@ -49,18 +66,28 @@ def tile_case(text):
     text = replace_in(text, third, f".SI({third_in})", f".SI({first_out})")
     text = replace_in(text, second, f".SI({first_out})", ".SI()")
 
-    head = flop_reading(text, "scan_in[1]")
-    return replace_in(text, head, ".SI(scan_in[1])", ".SI()")
+    head_net = chain_head(text, "scan_in[1]")
+    head = flop_reading(text, head_net)
+    return replace_in(text, head, f".SI({head_net})", ".SI()")
 
 
 def top_case(text):
     match = re.search(r"\bsched_tile\s+u_tile_0\s*\(", text)
     if match is None:
         raise SystemExit("no u_tile_0")
-    span = statement_at(text, match.end())
-    text = replace_in(text, span, "scan_in[8]", "scan_in[@]")
-    text = replace_in(text, span, "scan_in[7]", "scan_in[8]")
-    return replace_in(text, span, "scan_in[@]", "scan_in[7]")
+    start, end = statement_at(text, match.end())
+    statement = text[start:end]
+    # The tile's scan_in bus is a list from bit 8 down to bit 0, of ports or
+    # of the nets of the buffers behind them: its first two entries swap.
+    bus = re.search(r"\.scan_in\(\s*\{([^}]*)\}\s*\)", statement)
+    if bus is None:
+        raise SystemExit("no scan_in list at u_tile_0")
+    nets = [net.strip() for net in bus.group(1).split(",")]
+    if len(nets) != 9:
+        raise SystemExit(f"u_tile_0's scan_in list has {len(nets)} entries, the case needs 9")
+    nets[0], nets[1] = nets[1], nets[0]
+    swapped = statement[:bus.start(1)] + ", ".join(nets) + statement[bus.end(1):]
+    return text[:start] + swapped + text[end:]
 
 
 def main():
