@@ -13,7 +13,10 @@ against the requirements (R18 to R21), and so were the register ERRORS of
 release 1.2 and the plan that brings it onto the routed tile (R22 to R26).
 Weaknesses of the benches, of the change stage and of the block's timing
 views that came to light in release 1.2 or on the new layout, and were fixed
-in release 1.3, are rows R27 to R30. Each finding
+in release 1.3, are rows R27 to R30. The plan of the 1.3 GHz speed grade
+was reviewed against the requirements in the same way (R31 to R34), and two
+faults that its first layouts showed are rows R35 and R36. A weakness of
+the block bench that the release run's mutants showed is row R37. Each finding
 below gives the failing case, its severity, the fix taken into the
 specification, and the test or run that covers it. Test names are runs of the
 tile bench (``tb/sched_tile_tb.sv``) or of the block bench
@@ -304,3 +307,80 @@ The findings and their coverage are listed below.
        output whose driver stands more than 20 um from it. The largest
        difference of the scan outputs fell to 1.9 ps.
      - ``make liberty-check``, runs 014 and 015.
+   * - R31
+     - The locked benches default to 0.833 ns. Run without a period, the
+       sustained runs of the 1.3 GHz configurations report 600.24 Mpps
+       against the 650 Mpps goal, and power and IR drop come from activity
+       7.7% slower than the grade's.
+     - serious
+     - The 1.3 GHz configurations name designs whose clock is 0.769 ns, so
+       every bench run gets ``+period_ns=0.769``, and the white-box benches
+       name it too. One transfer every two cycles is then 650.20 Mpps, and a
+       single bubble in the window fails the goal.
+     - ``bench_port_mpps_min`` and ``bench_tile_mpps_min`` of 650.2 and the
+       power run at 769 ps in the grade's sign-off, runs 016 and 018.
+   * - R32
+     - The plan quoted the SLVT shares of release 1.2 (1.42%, 11.31%) as
+       those of release 1.3 (1.12%, 10.32%), which misstated the headroom to
+       28%.
+     - minor
+     - Plan corrected: about 9,400 tile and 3,300 block cells of headroom.
+     - ``make slvt`` in the release run, run 018.
+   * - R33
+     - Once the tile closes at 769 ps it stands far above its 1.2 GHz record
+       of +44.0 ps, beyond the 2% of the period that the record check
+       allows, so the 1.2 GHz configurations fail that check on the new
+       layout.
+     - minor
+     - The 769 ps build replaces release 1.3 as the 1.2 GHz part, with new
+       views, and both grades are recorded from it.
+     - ``--record`` at all four configurations on the layout of run 017,
+       then the release run's record check at all four, and the file
+       renewed with ``--record`` from the release build, run 018.
+   * - R34
+     - An RTL change that cuts the block's worst path (time stamp corner
+       register to an enqueue link's due register) into two cycles makes a
+       descriptor whose send time equals the current stamp eligible a cycle
+       later than the locked model, and the locked bench fails.
+     - minor
+     - An RTL change for the grade must be a retiming that leaves every
+       cycle at the ports and registers unchanged, with a review row. None
+       was needed, since the first layout at 769 ps met timing at both
+       levels and flat.
+     - The locked benches at 0.769 ns on the unchanged RTL, runs 016 and
+       018.
+   * - R35
+     - The router's own extraction gave 12.5% more wire capacitance and 43%
+       of the resistance of the sign-off's on the same routed tile, since it
+       has its own capacitance model and the technology LEF gives the cuts no
+       resistance. Its timer read the tile's setup 9.1 ps below the sign-off
+       in release 1.3 and 9.9 ps below on the first layout at 769 ps, and its
+       repair worked on those figures.
+     - minor
+     - Routed levels are extracted by OpenROAD from a DEF, with the
+       platform's via resistances set in the technology first. Its SPEF
+       equals the sign-off's in capacitance and resistance on the same
+       layout. The views, flat timing and the hand-off SPEF take it too.
+     - Run 017.
+   * - R36
+     - The tile's floorplan sized the core from the synthesized area at 64%.
+       Synthesis at 769 ps gave 36 um2 more, and the tile grew by three rows
+       to 99.900 um, which broke the outline that the chip top holds.
+     - serious
+     - The floorplan takes the outline handed off at RTL freeze and stops if
+       the start utilization leaves 64% by more than one point (64.4%).
+     - ``make release-compare`` and the floorplan check, runs 016 and 018.
+   * - R37
+     - No directed test of the block bench reads a tile's ENQ_COUNT or
+       DEQ_COUNT before a ring write has loaded it. A tile whose DEQ_COUNT
+       resets to 16 instead of 0 (block mutant 98) passes every run at
+       769 ps, where no random ring read meets it, and software would read
+       a wrong count of extracted tags.
+     - minor
+     - A port-level bench of its own (``tests/bench/egress_sched_counts_tb.sv``)
+       reads every register of all eight tiles after a core reset, and the
+       counts after a different number of descriptors and credits on each
+       link. It runs under both block configurations.
+     - Mutants of ``egress_sched_1300`` without the release bars, 20 of 20
+       control mutants caught, and the bench on a copy whose count resets
+       to 16 (24 failures), run 018.

@@ -12,7 +12,7 @@ the block.
 ======================  =====  ======  ==========  ====================================================
 Port                    Dir    Width   Clock       Function
 ======================  =====  ======  ==========  ====================================================
-``clk``                 in     1                   Core clock, 833 ps (10 ns in ``shift``)
+``clk``                 in     1                   Core clock, 769 or 833 ps (10 ns in ``shift``)
 ``rst_n``               in     1       async       Core reset, active low
 ``ring_clk``            in     1                   Ring clock, 5 ns (10 ns in ``shift``)
 ``ring_rst_n``          in     1       async       Ring reset, active low

@@ -11,16 +11,18 @@ core cycle, the descriptor of lowest rank among those whose send time has been
 reached. Each port has a tile (``sched_tile``) that is hardened once and placed
 eight times in a 4 x 2 array. The top level (``egress_sched``) holds the
 enqueue and dequeue links, the time stamp distribution, the register ring
-master and the reset synchronizers. The kit is ASAP7, the core clock runs at
-1.2 GHz (833 ps), and the design has no macros and no memories. Every store is
-built from flip-flops because every entry is compared in every cycle.
+master and the reset synchronizers. The kit is ASAP7, and the design has no
+macros and no memories. Every store is built from flip-flops because every
+entry is compared in every cycle. One layout is built for a core clock of
+1.3 GHz (769 ps) and is signed off at that grade and at 1.2 GHz (833 ps), as
+section 15 describes.
 
 A descriptor is 44 bits: a 16-bit rank, a 16-bit send time and a 12-bit queue
 tag. A lower rank is served first. The tag is all that leaves the block.
 
 Each tile takes one enqueue and returns one dequeue every two cycles,
 sustained, with all entries valid. At 1.2 GHz that is 600 Mpps a port, which
-covers 400G at the minimum frame size.
+covers 400G at the minimum frame size, and at 1.3 GHz it is 650 Mpps.
 
 1.1 Sizing parameter
 --------------------
@@ -41,7 +43,7 @@ Item                      Name
 Top level                 ``egress_sched``
 Hardened partition        ``sched_tile``, instances ``u_tile_0`` to ``u_tile_7``
 Modes                     ``func``, ``shift``
-Clocks in ``func``        ``clk`` (833 ps), ``ring_clk`` (5 ns, top only)
+Clocks in ``func``        ``clk`` (769 or 833 ps), ``ring_clk`` (5 ns, top only)
 Clocks in ``shift``       ``scan_clk`` on port ``clk`` (10 ns), ``scan_ring_clk`` on port ``ring_clk`` (10 ns, top only)
 Resets                    ``rst_n``, ``ring_rst_n`` (top, asynchronous, active low); ``rst_n`` (tile, synchronous)
 ========================  ==================================================
@@ -520,14 +522,14 @@ Ports                              Clock   Budget
 --------------
 
 A path between the levels is one top flop, repeated wire and one tile flop
-within one cycle. Of the 833 ps, less 25 ps of setup uncertainty, the top's
+within one cycle. Of the period, less 25 ps of setup uncertainty, the top's
 share is the flop's clock-to-output (about 60 ps at the slow corner), the
 wire from the top register to the tile pin (up to about 250 um) and the skew
 between the levels. The tile's share is the wire from its pin to its input
 register and that register's setup. The tile is timed with an input and output
-delay of 500 ps, which leaves 308 ps inside the tile for a path from pin to
-register, or from register to pin, and 500 ps at the top for the register,
-its wire and skew.
+delay of 500 ps at both grades, which leaves 500 ps at the top for the
+register, its wire and skew, and inside the tile 244 ps at 769 ps or 308 ps
+at 833 ps for a path from pin to register, or from register to pin.
 
 9.3 Selection loop
 ------------------
@@ -613,7 +615,10 @@ The tile outline follows from its cell area with the scan flops counted. The
 10,010 scan flops take 3,649 um2 against 2,919 um2 as plain flops, which
 brings the cell area to 6,062 um2. At 64% utilization that is a core of
 9,484 um2, drawn as 96.768 x 99.090 um, with the width a multiple of the
-M7 strap pitch of 10.368 um less the channel.
+M7 strap pitch of 10.368 um less the channel. The outline is fixed since it
+went to the chip top, and a later netlist is placed into it. The netlist
+synthesized for 769 ps takes 6,106 um2 with its scan flops and starts at
+64.4%. The floorplan stops if the start leaves 64% by more than one point.
 
 The block outline is 450 x 250 um. Across, four tiles and three channels of
 6.912 um take 407.8 um, the west column 24.192 um and the east column 18.0 um.
@@ -644,7 +649,10 @@ may take a delay cell.
 Each level has a self-checking testbench that sees the ports alone, because
 the sign-off runs it on the netlists too. A second testbench of each level
 runs the first and checks, in every tile, the gate enables and the write edge
-of section 5.4 inside the RTL, which no port shows. The sign-off counts it for
+of section 5.4 inside the RTL, which no port shows. A third testbench of the
+block, of its own and at the ports, reads every tile register over the ring
+after a core reset and after counted traffic on each link, which the first
+reads only after a write. The sign-off counts the second and third for
 coverage and mutants, but not under the release bars, where the first
 testbench's score stands alone.
 
@@ -660,6 +668,7 @@ Release  Commit      Content
 1.1      9f139c4     Layout flow changed at the causes of the hold cells
 1.2      c45913a     Register ERRORS as a change on the routed tile of release 1.1
 1.3      fc55d0b     ERRORS in the RTL, a new layout from it with the flow of 1.1
+2.0      d4a7d63     1.3 GHz grade, one layout signed off at 1.3 and 1.2 GHz
 =======  ==========  ============================================================
 
 Release 1.2 added the tile register ERRORS (section 4.1) to the frozen layout
@@ -683,6 +692,13 @@ The outline, pins, pin order, tile arrangement, power
 grid and scan ports stay as release 1.1 handed them to the chip top, and the
 tile's netlist differs from that of release 1.1 by the ERRORS logic alone.
 
+Release 2.0 keeps the RTL, benches and model of release 1.3 and lays both
+levels out again for 769 ps (section 15). The flow changes in two places:
+the tile is placed into its handed-off outline instead of one sized from
+the netlist, and routed wires are extracted as the sign-off extracts them.
+The outline, pins, pin order, tile arrangement, power grid and scan ports
+stay as release 1.3 has them.
+
 The stage that changed the routed tile in release 1.2 is kept for a later
 change. It takes the change's patch of ``rtl/``, ``model/`` and ``tb/`` and a
 list of the registers whose next-state function it adds or changes, copies
@@ -692,3 +708,68 @@ touched ends, routes the touched nets again and keeps the power grid. Such a
 change needs a sign-off configuration of its own, with the locked limits, a
 frozen comparison with the routed layout and bounds on the change, as release
 1.2 had.
+
+15 Speed Grades
+===============
+
+The block has two speed grades that share one layout. The layout is built
+and repaired for 769 ps, and the same routed tile and block are signed off
+under each grade's configuration, so that a part that meets 1.3 GHz is also
+signed off at 1.2 GHz. The function, RTL, benches, outline, pins, pin order,
+tile arrangement, power grid and scan structure are those of release 1.3.
+The targets of the two grades are listed below.
+
+===================================  ==================  ==================
+Target                               1.2 GHz grade       1.3 GHz grade
+===================================  ==================  ==================
+Configurations                       ``sched_tile``,     ``sched_tile_1300``,
+                                     ``egress_sched``    ``egress_sched_1300``
+``clk`` period in ``func``           833 ps              769 ps
+Throughput per port and per tile     600 Mpps            650 Mpps
+Transfer every two cycles            600.24 Mpps         650.20 Mpps
+Dequeue latency                      11 cycles at most   11 cycles at most
+Port budgets of ``clk`` ports        375, 420, 330 ps    375, 420, 330 ps
+Crossing and shift-mode bounds       833 ps              769 ps
+``ring_clk``, shift clocks           5 ns, 10 ns         5 ns, 10 ns
+Uncertainty, setup and hold          25 ps, 8 ps         25 ps, 8 ps
+OCV derate                           5%                  5%
+Clock insertion, skew                650 ps, 120 ps      650 ps, 120 ps
+SLVT share                           28% at most         28% at most
+Static IR drop, tile and top         0.6%, 1.8%          0.6%, 1.8%
+===================================  ==================  ==================
+
+The benches run with ``+period_ns`` at the grade's period, so that the
+throughput, the latency and the workload's activity for power and IR drop
+are those of the grade. One transfer every two cycles gives 650.20 Mpps at
+769 ps, which leaves 0.20 Mpps above the goal, so the sustained runs must
+keep their rate without a single bubble, as at 1.2 GHz.
+
+The port budgets of the ``clk`` ports stay in picoseconds. The channel wires
+and the launch and capture registers of the queue manager and of egress do
+not become faster with this block, so the whole 64 ps of the shorter cycle
+is found inside it. The ring crossing bounds and the shift-mode bound on the
+functional crossing paths are one core period and follow it. The core
+period is set once, as ``CORE_PERIOD`` in the build and in each mode of a
+sign-off configuration, and every constraint file reads it.
+
+The budget of one register-to-register stage at the slow corner is derived
+below. The clock-to-output and setup figures are those of ``SDFHx1`` on the
+worst tile path.
+
+===================================  ==========  ==========
+Item                                 833 ps      769 ps
+===================================  ==========  ==========
+Setup uncertainty                    25 ps       25 ps
+Clock-to-output of the launch flop   88 ps       88 ps
+Setup of the capture flop            17 ps       17 ps
+Left for logic and wire              703 ps      639 ps
+OCV on that logic at 5%              33 ps       30 ps
+Left at nominal delay                670 ps      609 ps
+===================================  ==========  ==========
+
+The clock budgets of section 8 stay. At 769 ps an insertion of 500 ps is
+65% of the cycle, so the 5% derate on the parts of the launch and capture
+trees that are not shared costs up to about 25 ps on a path between distant
+registers. Between the levels the top keeps 500 ps for its register, wire
+and skew, and the tile 244 ps after the setup uncertainty (section 9.2).
+
