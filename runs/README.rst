@@ -375,3 +375,83 @@ placement on.
      - none
      - 0
      - 2,567.0
+   * - `018 <018-release-signoff.rst>`__
+     - tile
+     - b8b6ca0
+     - whole sign-off at 769 ps, release bars, PASS
+     - +22.2
+     - 0
+     - +10.5 (fast)
+     - none
+     - 0
+     - 6,436.5
+   * - `018 <018-release-signoff.rst>`__
+     - tile
+     - b8b6ca0
+     - whole sign-off at 833 ps, release bars, PASS
+     - +86.2
+     - 0
+     - +10.5 (fast)
+     - none
+     - 0
+     - 6,436.5
+   * - `018 <018-release-signoff.rst>`__
+     - top
+     - b8b6ca0
+     - whole sign-off at 769 ps, release bars, PASS
+     - +16.9
+     - 0
+     - +7.9 (fast)
+     - none
+     - 0
+     - 2,567.0
+   * - `018 <018-release-signoff.rst>`__
+     - top
+     - b8b6ca0
+     - whole sign-off at 833 ps, release bars, PASS; own scripts stopped at ir-maps
+     - +80.9
+     - 0
+     - +7.9 (fast)
+     - none
+     - 0
+     - 2,567.0
+   * - `018 <018-release-signoff.rst>`__
+     - tile
+     - d4a7d63
+     - whole sign-off at 769 ps, release bars, PASS
+     - +22.2
+     - 0
+     - +10.5 (fast)
+     - none
+     - 0
+     - 6,436.5
+   * - `018 <018-release-signoff.rst>`__
+     - tile
+     - d4a7d63
+     - whole sign-off at 833 ps, release bars, PASS
+     - +86.2
+     - 0
+     - +10.5 (fast)
+     - none
+     - 0
+     - 6,436.5
+   * - `018 <018-release-signoff.rst>`__
+     - top
+     - d4a7d63
+     - whole sign-off at 769 ps, release bars, PASS
+     - +16.9
+     - 0
+     - +7.9 (fast)
+     - none
+     - 0
+     - 2,567.0
+   * - `018 <018-release-signoff.rst>`__
+     - top
+     - d4a7d63
+     - whole sign-off at 833 ps, release bars, PASS; release 2.0
+     - +80.9
+     - 0
+     - +7.9 (fast)
+     - none
+     - 0
+     - 2,567.0

@@ -10,7 +10,7 @@ egress_sched,exceptions,30
 egress_sched,hold_slack_ns,0.007863
 egress_sched,max_delays_ns,0.833
 egress_sched,period_ns,0.833
-egress_sched,power_mw,83.8833
+egress_sched,power_mw,83.8832
 egress_sched,setup_slack_ns,0.080882
 egress_sched,synth_cells,8068
 egress_sched,timed_endpoints,13678
@@ -26,7 +26,7 @@ egress_sched_1300,exceptions,30
 egress_sched_1300,hold_slack_ns,0.007863
 egress_sched_1300,max_delays_ns,0.769
 egress_sched_1300,period_ns,0.769
-egress_sched_1300,power_mw,90.8081
+egress_sched_1300,power_mw,90.8082
 egress_sched_1300,setup_slack_ns,0.016882
 egress_sched_1300,synth_cells,8068
 egress_sched_1300,timed_endpoints,13678
