@@ -7,17 +7,18 @@ Egress Scheduler Integration Notes
 
 ``egress_sched`` is the egress scheduler of one pipe. It holds eight copies of
 the hardened tile ``sched_tile`` in a 4 x 2 array and the shared logic around
-them, and it is delivered as one hard block in ASAP7 for a core clock of
-1.2 GHz. The outline, pin sides and tile arrangement below are fixed from the
-RTL freeze on. The views for the chip top come from release 1.3, which holds
-the tile register ERRORS (section 11) in its RTL and was laid out again from
-it at both levels. The outline, pins, pin order, tile arrangement, power grid
-and scan ports are those of release 1.1, which release 1.2 kept, and
-``make release-compare`` shows them unchanged against release 1.1's routed
-levels. Figures in these notes come from release 1.3's sign-off from a clean
-checkout, run 015, unless another run is named. Release 1.2 (commit
-c45913a, run 013) and release 1.1 (commit 9f139c4, run 011) build from
-their own commits.
+them, and it is delivered as one hard block in ASAP7. The outline, pin sides
+and tile arrangement below are fixed from the RTL freeze on. The views for
+the chip top come from release 2.0, one layout built for a core clock of
+1.3 GHz (769 ps) and signed off at 1.3 GHz and at 1.2 GHz (833 ps). It
+replaces release 1.3 as the 1.2 GHz part as well. The outline, pins, pin
+order, tile arrangement, power grid and scan ports are those of release
+1.3, as release 1.1 fixed them, and ``make release-compare`` shows them
+unchanged against release 1.3's routed levels, so the chip top's floorplan
+and grid stand. Figures in these notes come from release 2.0's sign-off
+from a clean checkout, run 018, unless another run is named. Releases 1.3
+(commit fc55d0b, run 015), 1.2 (commit c45913a, run 013) and 1.1 (commit
+9f139c4, run 011) build from their own commits.
 
 2 Outlines
 ==========
@@ -102,14 +103,15 @@ The chip top balances its tree to the insertion delay below, from ``clk`` to
 every register clock pin of the block, the tiles' included, in ps. Each
 arrival is the midpoint of its early and late value under the 5% OCV
 derates. The figures come from the project's clock script on both routed
-netlists with every tile's SPEF (``make clock-hierarchy``).
+netlists with every tile's SPEF (``make clock-hierarchy``). The tree is the
+same at both grades.
 
 ======  =====  =====  ========  ====
 Corner  Least  Mean   Greatest  Skew
 ======  =====  =====  ========  ====
-SS      460.8  470.6  490.3     29.5
-TT      349.8  358.1  375.9     26.1
-FF      286.5  294.9  311.3     24.8
+SS      477.1  489.9  511.1     34.0
+TT      362.8  375.4  394.0     31.2
+FF      297.7  310.3  327.4     29.6
 ======  =====  =====  ========  ====
 
 The specification allows at most 650 ps of insertion and 120 ps of skew at
@@ -191,7 +193,8 @@ the only source of the order. Since release 1.1 the tile's chains are
 stitched again behind its clock tree, leaf by leaf and clock gate by clock
 gate, so their order is not that of release 1.0, nor one that follows the
 flops' places. Release 1.3 is stitched afresh on its new layout, so its
-order is not that of release 1.2 either. The ports, chain count and lengths
+order is not that of release 1.2 either, and release 2.0 is stitched afresh
+on its own layout, so its order is not that of release 1.3. The ports, chain count and lengths
 are unchanged from release 1.2: the tile's 10,011 flops, the ERRORS flop
 ``u_ring_node.credit_overflow`` among them, fill three chains of 1,113 and
 six of 1,112. In functional mode ``scan_en`` must be held
@@ -206,26 +209,31 @@ left corner, VDD where i + j is even and VSS where it is odd, with i from 0 to 8
 and j from 0 to 4. Each bump lands on the block's M9 straps with a 20 um pad.
 The block has one supply pair, VDD and VSS, and nothing inside is power gated.
 
-The power and static IR drop at the peak workload, at TT, are given below.
-The activity comes from the workload run of each level's testbench
-(``test=workload``: every tile full, random ranks, send times that change
-eligibility every cycle, full-rate enqueue and dequeue on every link), run on
-the routed netlist without cell delays, so glitch power is left out.
+The power and static IR drop at the peak workload, at TT, are given below
+for each grade. The activity comes from the workload run of each level's
+testbench (``test=workload``: every tile full, random ranks, send times that
+change eligibility every cycle, full-rate enqueue and dequeue on every link)
+at the grade's clock period, run on the routed netlist without cell delays,
+so glitch power is left out.
 
-============  =======  ===============  =====================  =====
-Level         Power    Annotated pins   Worst static drop      Limit
-============  =======  ===============  =====================  =====
-sched_tile    8.60 mW  100% of 169,674  0.273% (1.91 mV, VSS)  0.6%
-egress_sched  82.2 mW  100% of 58,760   0.704% (4.93 mV, VDD)  1.8%
-============  =======  ===============  =====================  =====
+============  =======  =======  ===============  =====================  =====
+Level         Grade    Power    Annotated pins   Worst static drop      Limit
+============  =======  =======  ===============  =====================  =====
+sched_tile    1.3 GHz  9.51 mW  100% of 168,426  0.306% (2.14 mV, VDD)  0.6%
+sched_tile    1.2 GHz  8.79 mW  100% of 168,426  0.282% (1.98 mV, VDD)  0.6%
+egress_sched  1.3 GHz  90.8 mW  100% of 59,438   0.864% (6.05 mV, VSS)  1.8%
+egress_sched  1.2 GHz  83.9 mW  100% of 59,438   0.798% (5.59 mV, VSS)  1.8%
+============  =======  =======  ===============  =====================  =====
 
-The block's figure includes the eight tiles at the power of their own run.
-The tile is fed at its M6 pin shapes and the block at the bump pads, so the
-two drops add. Their sum is 0.977% at the measured power, and
-1.22% at 1.25 times that power, against the specification's 3%.
+The block's figure includes the eight tiles at the power of their own run at
+the same grade. The tile is fed at its M6 pin shapes and the block at the
+bump pads, so the two drops add. Their sum is 1.17% at the measured power of
+the 1.3 GHz grade, and 1.46% at 1.25 times that power, against the
+specification's 3% (1.08% and 1.35% at 1.2 GHz).
 
 The maps below show the drop of each net, tile first, from the voltage tables
-of run 015 at TT. ``make ir-maps`` draws each
+of the 1.3 GHz grade's runs in run 018 at TT, whose workload draws the most
+power. ``make ir-maps`` draws each
 map 1040 pixels wide, with a
 colour scale in mV and a title that gives the level, net, corner, power and
 worst drop, and marks the worst pin with a cross.
@@ -233,28 +241,30 @@ worst drop, and marks the worst pin with a cross.
 .. figure:: images/ir_sched_tile_VDD.png
    :width: 640
 
-   sched_tile, VDD, TT, 8.60 mW, run 015. Worst drop 1.71 mV.
+   sched_tile, VDD, TT, 9.51 mW at 1.3 GHz, run 018. Worst drop 2.14 mV.
 
 .. figure:: images/ir_sched_tile_VSS.png
    :width: 640
 
-   sched_tile, VSS, TT, 8.60 mW, run 015. Worst rise 1.91 mV.
+   sched_tile, VSS, TT, 9.51 mW at 1.3 GHz, run 018. Worst rise 2.09 mV.
 
 .. figure:: images/ir_egress_sched_VDD.png
    :width: 640
 
-   egress_sched, VDD, TT, 82.2 mW with the tiles, run 015. Worst drop 4.93 mV.
+   egress_sched, VDD, TT, 90.8 mW with the tiles at 1.3 GHz, run 018. Worst
+   drop 4.32 mV.
 
 .. figure:: images/ir_egress_sched_VSS.png
    :width: 640
 
-   egress_sched, VSS, TT, 82.2 mW with the tiles, run 015. Worst rise 4.84 mV.
+   egress_sched, VSS, TT, 90.8 mW with the tiles at 1.3 GHz, run 018. Worst
+   rise 6.05 mV.
 
 10 Views
 ========
 
 ``make handoff`` gathers the views of both levels into ``build/handoff/``, a
-folder for each level, from the routed levels of release 1.3. Every view is
+folder for each level, from the routed levels of release 2.0. Every view is
 new with the new layout. The LEFs keep the outline and every pin of release
 1.1. Each view and what it was checked against are given below.
 
@@ -272,17 +282,26 @@ File                           Contents                               Checked ag
                                                                       by them
 ``LEVEL.v``                    Routed netlist, without taps and fill  Equivalence with the RTL (scan held off),
                                                                       gate simulation of every bench test
-``LEVEL.spef``                 Parasitics by the flow's extraction    Not compared with the sign-off's own
-                                                                      extraction, which gives the tile 11% less
-                                                                      wire capacitance
+``LEVEL.spef``                 Parasitics by OpenROAD's extraction    Equal in every net's capacitance and
+                               with the platform's via resistances    resistance to the sign-off's SS extraction
+                                                                      on the tile of run 017
 ``LEVEL.MODE.sdc``             Constraints of the functional and      Setup and hold at SS and FF against the
-                               scan shift modes, stand-alone          original SDC, equal within 0.1 ps
+                               scan shift modes at 1.2 GHz,           original SDC, equal within 0.1 ps
+                               stand-alone
+``LEVEL_1300.MODE.sdc``        The same at 1.3 GHz                    As above
 ``LEVEL.ir_drop.csv``          Static IR drop of every instance at    Its instances against the routed DEF's,
-                               TT, from the sign-off run              and that DEF against the one signed off
+                               TT, from the 1.3 GHz sign-off run      and that DEF against the one signed off
 =============================  =====================================  =========================================
 
-The timing views were written one corner a session from the functional SDC
-without its driving cells, so their arcs hold no driving cell. They carry the
+One set of GDS, LEF, Liberty, netlist, SPEF and IR drop files serves both
+grades, since both are signed off on the same layout. Only the SDCs differ
+between the grades: the core period (769 or 833 ps), the crossing and
+shift-mode bounds that follow it, and the scan port budgets of functional
+mode, which are 40% of it. The port budgets of the ``clk`` ports are the
+same in picoseconds at both grades (section 6).
+
+The timing views were written one corner a session from the 1.3 GHz
+functional SDC without its driving cells, so their arcs hold no driving cell. They carry the
 5% OCV derates in their setup and hold constraints but not in their
 clock-to-output arcs, and no clock uncertainty. The chip top adds its own
 uncertainty and its derate on the views' output delays.
@@ -327,30 +346,32 @@ whose net also feeds cells inside the block has a buffer of its own beside
 its pin (16 outputs, run 010). The views also count no wire between the last
 cell and an output pin, so since release 1.3 every output whose driver
 stands more than 20 um from its pin gets a buffer beside the pin in the
-block's post-route repair (six scan outputs, run 015). The figures below
-are those of release 1.3's views (run 015).
+block's post-route repair (six scan outputs in run 015, 21 outputs on the
+layout of release 2.0). The figures below are those of release 2.0's views
+(run 018). The views are written from the 1.3 GHz functional SDC, and the
+block's 1.2 GHz sign-off times the tiles by the same tile views.
 
 =======  ==========  =====  ====  ===========  ============
 Corner   Ports       Setup  Hold  Late output  Early output
 =======  ==========  =====  ====  ===========  ============
-slow     enqueue      0.01  0.01         0.42          0.63
-slow     credit       0.00  0.00         0.35          0.57
-slow     dequeue         -     -         0.36          0.68
+slow     enqueue      0.01  0.01         0.67          0.61
+slow     credit       0.00  0.01         0.36          0.60
+slow     dequeue         -     -         0.41          0.81
 slow     time stamp   0.00  0.00            -             -
-slow     ring         0.06  0.03         0.79          1.45
-slow     scan         0.01  0.01         1.35          1.93
-typical  enqueue      0.01  0.01         0.54          0.47
-typical  credit       0.00  0.00         0.62          0.48
-typical  dequeue         -     -         0.52          0.48
+slow     ring         0.48  0.03         1.06          1.59
+slow     scan         0.00  0.01         2.71          3.42
+typical  enqueue      0.01  0.01         0.52          0.51
+typical  credit       0.00  0.01         0.47          0.50
+typical  dequeue         -     -         0.52          0.61
 typical  time stamp   0.01  0.00            -             -
-typical  ring         0.05  0.02         0.58          0.91
-typical  scan         0.01  0.01         0.69          1.28
+typical  ring         0.32  0.01         0.82          1.13
+typical  scan         0.01  0.01         1.77          2.52
 fast     enqueue      0.01  0.01         0.47          0.38
-fast     credit       0.01  0.01         0.47          0.37
-fast     dequeue         -     -         0.37          0.39
-fast     time stamp   0.01  0.00            -             -
-fast     ring         0.05  0.02         0.41          0.71
-fast     scan         0.01  0.01         0.62          0.96
+fast     credit       0.01  0.00         0.46          0.39
+fast     dequeue         -     -         0.46          0.45
+fast     time stamp   0.00  0.00            -             -
+fast     ring         0.26  0.01         0.57          0.85
+fast     scan         0.01  0.01         1.33          1.97
 =======  ==========  =====  ====  ===========  ============
 
 11 Register ERRORS
@@ -375,9 +396,15 @@ write, since the repeat could clear an overflow that came after the first.
 - The sign-off's DRC runs on sampled windows (36 of 100 at the tile, 225 of
   1,125 at the block), and ASAP7 has no LVS deck that extracts devices.
 - The block's hold is repaired to 6 ps past the uncertainty with no further
-  padding but at its ``clk`` inputs, so its worst hold slack at FF is +7.3
-  ps, against +10.4 ps in release 1.0. The chip top's own uncertainty and margin on the block's
-  ports come on top of the views' arcs.
+  padding but at its ``clk`` inputs, so its worst hold slack at FF is +7.9
+  ps (+7.3 ps flat), against +10.4 ps in release 1.0. The chip top's own
+  uncertainty and margin on the block's ports come on top of the views' arcs.
+- The 1.3 GHz grade's thinnest margin is flat setup at SS, +9.0 ps, on the
+  path from the time stamp fan-out's corner register ``ts_corner[2]`` to
+  ``g_link[7].u_enq_link.tile_enq_due``, whose launch and capture trees
+  share little of their path. The flat figure comes from the router's timer,
+  which reads such paths a few ps lower than the sign-off (+16.9 ps at the
+  block alone).
 - The tile's Liberty views are checked only through the block's sign-off,
   which times the tiles by them.
 - One set of RC rules serves every corner.
