@@ -59,7 +59,8 @@ holds no credit, and egress grants its free space again. Egress holds at most
 ============
 
 The ports of ``sched_tile`` are listed below. Every input is registered at
-the tile's edge and every output is a register.
+the tile's edge and every output is a register, which is zero in the cycle
+after a reset cycle (``scan_out`` aside).
 
 =====================  =====  ============  ======================================================
 Port                   Dir    Width         Function

@@ -431,9 +431,10 @@ flight, the core side watches the synchronized request. If the request falls
 7.1 Core reset
 --------------
 
-``rst_n`` passes a two-flop synchronizer. The top's ``clk`` logic is reset
-while its output is low and runs from the third rising edge after ``rst_n``
-rises. The top passes the synchronized reset to each tile through one
+``rst_n`` passes a two-flop synchronizer. A low pulse on ``rst_n`` takes
+effect only if it spans a rising edge of ``clk``, and a shorter one may be
+ignored. The top's ``clk`` logic is reset while the synchronizer's output is
+low and runs from the third rising edge after ``rst_n`` rises. The top passes the synchronized reset to each tile through one
 register, and each tile registers it once more, so the tiles run two edges
 after the top. After a core reset every entry, FIFO, credit count and
 in-flight tag is cleared, and descriptors that were held are lost. The queue
@@ -466,9 +467,13 @@ ERRORS before it repeats such a write.
 7.2 Ring reset
 --------------
 
-``ring_rst_n`` passes a two-flop synchronizer on ``ring_clk``. The ring side
-ignores ``ring_in`` while reset and takes the first word in the ring cycle that
-ends with the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises. An
+``ring_rst_n`` passes a two-flop synchronizer on ``ring_clk``, and a low pulse
+on it takes effect only if it spans a rising edge of ``ring_clk`` (a shorter
+one may be ignored). Words at the first two rising edges of ``ring_clk`` after
+``ring_rst_n`` falls are still handled, and an access that one of them starts
+ends without a reply. The ring side then ignores ``ring_in`` while reset and
+takes the first word in the ring cycle that ends with the third rising edge of
+``ring_clk`` after ``ring_rst_n`` rises. An
 access in flight is ended without a reply: the request falls, the core drops
 the result, and a new access starts only once the acknowledge level has
 fallen. The core side, the tiles and all traffic are not affected, and every
