@@ -12,8 +12,9 @@ set corner  [env_or CORNER ""]
 # Sessions and summary
 #------------------------------------------------------------------------------
 # Without CORNER the script starts one session for each corner and mode,
-# then gathers their results. Negative slack makes the verdict FAIL but not
-# the run, which fails only where a result is missing.
+# then gathers their results. Negative slack or an unconstrained endpoint
+# makes the verdict FAIL but not the run, which fails only where a result is
+# missing.
 if {$corner eq ""} {
   set runs {}
   foreach corner $corners {
@@ -43,13 +44,16 @@ if {$corner eq ""} {
         lappend paths [format "%-7s %-6s %-6s %8.1f  %s -> %s" $corner $mode hold $hold_slack $hold_start $hold_end]
         foreach check {setup hold} wns [list $setup_wns $hold_wns] {
           if {$wns < 0} {
-            lappend failures "$check at $corner $mode"
+            lappend failures "negative $check slack at $corner $mode"
           }
+        }
+        if {$unconstrained > 0} {
+          lappend failures "unconstrained endpoints at $corner $mode: $unconstrained"
         }
       }
     }
   }
-  set verdict [expr {[llength $failures] ? "FAIL, negative slack: [join $failures {, }]" : "PASS"}]
+  set verdict [expr {[llength $failures] ? "FAIL, [join $failures {, }]" : "PASS"}]
 
   set summary [open $flat_dir/flat_timing.txt w]
   puts $summary "Flat timing of egress_sched on the routed netlists and extracted wires"
@@ -71,7 +75,7 @@ if {$corner eq ""} {
 # Design and constraints of one session
 #------------------------------------------------------------------------------
 set mode   [env_or MODE func]
-set sdc    constraints/egress_sched.$mode.sdc
+set sdc    [file join [env_or SDC_DIR constraints] egress_sched.$mode.sdc]
 set name   flat_timing_${corner}_$mode
 set report $flat_dir/reports/$name.rpt
 

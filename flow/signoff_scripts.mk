@@ -50,8 +50,10 @@ flat-timing: flat-netlists
 	  done; \
 	  exit $$status
 
-# Both runs must fail, each for its own reason: a SPEF of another design
-# annotates nothing, and a SPEF path names a tile that the block lacks.
+# The first two runs must stop, each for its own reason: a SPEF of another
+# design annotates nothing, and a SPEF path names a tile that the block lacks.
+# The third runs to the end on constraints that leave the reply valid output
+# unconstrained, and its verdict must fail on that endpoint.
 flat-timing-bad: flat-netlists
 	@mkdir -p $(FLAT_DIR)/cases
 	@if $(FLAT_ENV) FLAT_DIR=$(FLAT_DIR)/cases/foreign_spef TOP_SPEF=$(FLAT_CASES)/flat_timing_bad/foreign.spef \
@@ -67,6 +69,13 @@ flat-timing-bad: flat-netlists
 	fi; \
 	grep -E '^(FAIL|\[ERROR)' $(FLAT_DIR)/cases/missing_tile.log; \
 	grep -q 'no instance u_tile_8' $(FLAT_DIR)/cases/missing_tile.log && echo "flat timing refused a SPEF path to a missing tile"
+	@$(FLAT_ENV) FLAT_DIR=$(FLAT_DIR)/cases/unconstrained SDC_DIR=$(FLAT_CASES)/flat_timing_bad/unconstrained \
+	    $(PNR) flow/flat_timing.tcl > $(FLAT_DIR)/cases/unconstrained.log 2>&1 || \
+	  { tail -20 $(FLAT_DIR)/cases/unconstrained.log; echo "flat timing stopped on the unconstrained case"; exit 1; }
+	@grep '^flat timing:' $(FLAT_DIR)/cases/unconstrained/flat_timing.txt
+	@grep -q '^flat timing: FAIL.*unconstrained endpoints at slow func: 1' $(FLAT_DIR)/cases/unconstrained/flat_timing.txt || \
+	  { echo "flat timing passed constraints that leave an endpoint unconstrained"; exit 1; }
+	@echo "flat timing refused constraints that leave an endpoint unconstrained"
 
 # -----------------------------------------------------------------------------
 # Clock insertion and skew across the hierarchy, every corner

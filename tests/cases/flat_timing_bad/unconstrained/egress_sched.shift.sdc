@@ -1,0 +1,5 @@
+# =============================================================================
+# egress_sched.shift.sdc  Shift constraints as the block has them
+# =============================================================================
+
+source constraints/egress_sched.shift.sdc
