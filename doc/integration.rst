@@ -148,7 +148,10 @@ and every output with a 10 fF load.
 ====================
 
 The two domains are reset apart, as section 7 of the specification sets out.
-What each reset shows at the ports is given below.
+At power-up the two resets may come in any order and at any length that
+spans a rising edge of their clock, and ``ring_clk`` may stay stopped until
+after ``rst_n`` rises, or stop later while no ring access is open. What each
+reset shows at the ports is given below.
 
 =======================  ==================================================================
 Event                    Seen at the ports
@@ -161,10 +164,11 @@ Event                    Seen at the ports
                          transfer in that cycle is taken. Egress grants its free space
                          again from that rise, since the tiles then hold no credit.
 Ring access, core reset  The reply word comes back "not executed". An access in flight
-                         when ``rst_n`` falls is answered "not executed", or executed after
-                         the reset if the reset was too short to be seen.
-``ring_rst_n`` low       ``ring_in`` is ignored. An access in flight ends without a reply.
-                         The core side and all traffic are not affected.
+                         when ``rst_n`` falls ends in the third or fourth ring cycle after
+                         it, executed if it was already acknowledged, else "not executed".
+``ring_rst_n`` low       Words at the first two rising edges of ``ring_clk`` are still
+                         handled, and ``ring_in`` is then ignored. An access in flight ends
+                         without a reply. The core side and all traffic are not affected.
 ``ring_rst_n`` rises     The first word is taken in the ring cycle that ends with the
                          third rising edge of ``ring_clk``.
 =======================  ==================================================================

@@ -123,13 +123,27 @@ Bits     Field        Meaning
 15:0     data         Executed read: the register's value. Otherwise the request's data
 =======  ===========  ======================================================
 
-A word is answered "not executed" in the ring cycle after it is taken when the
-core is not ready, when an access is in flight, or when the previous access's
-handshake has not ended. At most one access is executed at a time, and replies
-of executed accesses come in request order. The executed reply leaves when the
-acknowledge is seen, before the handshake ends, so a word sent right after it
-is answered "not executed" and must be repeated. A requester that repeats each
-such word sees every access executed once the core is ready.
+The ring port takes one word in each ring cycle and sends at most one reply
+word in each. A word that starts an access gets no reply in the ring cycle
+after it. Its reply, executed, leaves in the eighth ring cycle after the word,
+whatever words come in between, unless a core reset ends the access first
+(specification section 7.1). Every other word is answered "not executed": when
+the core is not ready, while an access is open, and in the ring cycle of an
+access's reply and the one after it, while the handshake ends. At most one
+access is open at a time, so replies of executed accesses come in request
+order. With a word in every ring cycle and the core ready, an access starts
+in every tenth ring cycle.
+
+A "not executed" reply leaves in the ring cycle after its word, unless that
+cycle already carries the reply of an access or the late reply of the word
+before. It then leaves one ring cycle later. With a word in every ring cycle,
+the replies of the word in the cycle before an access's reply and of each word
+after it are therefore one ring cycle late, until a ring cycle brings no word
+or a word that starts an access. No reply is more than one ring cycle late,
+and none is lost but at a ring reset (specification section 7.2). A requester
+that repeats each word answered "not executed", even one that sends a word in
+every ring cycle, sees every access executed once the core is ready. The ring
+cycles above hold for a ``ring_clk`` of 5 ns and a ``clk`` of 769 or 833 ps.
 
 3.3 Tile ring frame
 -------------------

@@ -405,13 +405,18 @@ sends the access round the tile ring, which visits the tiles in the order 0, 1,
 2, 3, 7, 6, 5, 4 before it returns to the master, with one top register
 between neighbours.
 
-A word is answered "not executed" (status 10) in the ring cycle after it is
-taken, with its fields echoed, when the core is not ready (reset, or tiles not
-yet out of reset), when an access is still in flight, or when the previous
-access's acknowledge has not yet fallen. The requester repeats such an access.
-The executed reply of an access leaves in the first ring cycle after the
-acknowledge is seen in which no "not executed" reply leaves. The ring word
-formats are in doc/interface.rst.
+A word is answered "not executed" (status 10), with its fields echoed, when
+the core is not ready (reset, or tiles not yet out of reset), when an access is
+still in flight, or when the previous access's acknowledge has not yet fallen.
+The requester repeats such an access. The reply that ends an access takes the
+reply register in the ring cycle after the ring side sees the acknowledge, or
+sees the core-ready level low, whatever word comes in that cycle. A word
+refused in that cycle waits one ring cycle in a late register, and so does
+each word refused in the cycle right after a late one, until a cycle brings
+no refusal. The port so keeps one reply word a ring cycle, no reply is more
+than one cycle late, and the late register never holds two words, since it is
+empty from the cycle in which an access starts until that access ends. The
+ring cycles and the word formats are in doc/interface.rst, section 3.
 
 After the request falls, the ring side waits two ring cycles before it
 starts another access. An acknowledge can rise just before the core side sees
@@ -453,13 +458,19 @@ tiles run for two cycles after the top enters reset and a tag could otherwise
 leave late. Outputs may still change in the first
 two cycles after ``rst_n`` falls.
 
-A core reset alone leaves the ring side running. Accesses are answered "not
-executed" while the core is not ready. An access in flight when the core reset
-comes is answered "not executed" once the ring side sees the core-ready level
-fall, or, if the reset was too short to be seen, it is executed after the
-reset ends, since the request is still high. No read has a side effect, and
-every ring register but ERRORS can be written twice without harm, so either
-outcome is safe. The ring-visible tile registers return to their reset values.
+A core reset alone leaves the ring side running. The ring's core-ready level
+falls with the ready level and stays low for at least 14 core cycles, which is
+over two ring periods, so that a running ring side sees every core reset that
+takes effect. Accesses are answered "not executed" while the core is not ready.
+An access in flight when the core reset comes ends in the third or fourth ring
+cycle after the one in which ``rst_n`` falls: with its executed reply if the
+ring side has seen its acknowledge, else "not executed", even if it has
+executed. No read has a side effect, and every ring register but ERRORS can be
+written twice without harm, so either outcome is safe. After every core reset
+the core side starts an access only once it has seen the synchronized request
+low, so a request that a core reset cut off, or one left in the ring side from
+power-up before the ring side was reset with its clock running, never starts
+one. The ring-visible tile registers return to their reset values.
 A clearing write to ERRORS that got no executed reply may still have executed,
 and its repetition can clear an overflow that came after it. Software reads
 ERRORS before it repeats such a write.
@@ -478,7 +489,14 @@ access in flight is ended without a reply: the request falls, the core drops
 the result, and a new access starts only once the acknowledge level has
 fallen. The core side, the tiles and all traffic are not affected, and every
 tile register, ERRORS included, keeps its value. A clearing write to ERRORS
-that was in flight may have executed, as in section 7.1.
+that was in flight may have executed, as in section 7.1. A reply still held in
+the late register at the third edge is lost.
+
+``ring_clk`` may stop while no access is open, from power-up on, and the core
+side does not need it. At power-up the ring side's registers hold any value
+until it has been reset with its clock running, and the core launches nothing
+from them, so the two resets may come in any order and of any length, with
+``ring_clk`` running or stopped until after ``rst_n`` rises.
 
 8 Clocking
 ==========

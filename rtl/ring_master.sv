@@ -23,6 +23,11 @@ module ring_master (
   input  logic [15:0] frame_in_data
 );
 
+  // The core-ready level stays low for READY_HOLD + 1 core cycles after every
+  // core reset, over two ring periods at 769 ps, so that a running ring side
+  // sees each core reset and ends an access that it left open.
+  localparam int READY_HOLD = 13;
+
   // Ring order 0, 1, 2, 3, 7, 6, 5, 4 maps a tile to its hop count and back
   function automatic logic [2:0] ring_place(input logic [2:0] index);
     return {index[2], index[1:0] ^ {2{index[2]}}};
@@ -41,6 +46,12 @@ module ring_master (
   logic        refuse;
   logic        complete;
   logic        abandon;
+  logic        outcome;
+  logic        late_valid;
+  logic        late_write;
+  logic [2:0]  late_tile;
+  logic [3:0]  late_address;
+  logic [15:0] late_data;
   logic        reply_valid;
   logic        reply_write;
   logic [2:0]  reply_tile;
@@ -50,6 +61,8 @@ module ring_master (
 
   // Core clock side
   logic        request_seen;
+  logic        request_armed;
+  logic [READY_HOLD-1:0] ready_hold;
   logic        core_ready;
   logic        start;
   logic        finish;
@@ -69,13 +82,15 @@ module ring_master (
 
   // Word decision
   // Words go straight into the held and reply registers, so that a refusal
-  // leaves in the ring cycle after its word. A refused word owns the reply
-  // register in its cycle, and the reply of the held access waits for a cycle
-  // without a new word.
+  // leaves in the ring cycle after its word. The outcome of the open access
+  // takes the reply register as soon as it is known, and a word refused in
+  // that cycle waits one cycle in the late register, as does every refused
+  // word after it until a ring cycle brings no refusal.
   assign accept   = ring_in_valid & core_ready_seen & !request & (&request_low) & !acknowledge_seen;
   assign refuse   = ring_in_valid & !accept;
-  assign complete = !ring_in_valid & request & acknowledge_seen;
-  assign abandon  = !ring_in_valid & request & !acknowledge_seen & !core_ready_seen;
+  assign complete = request & acknowledge_seen;
+  assign abandon  = request & !acknowledge_seen & !core_ready_seen;
+  assign outcome  = complete | abandon;
 
   // Request level
   always_ff @(posedge ring_clk) begin
@@ -83,7 +98,7 @@ module ring_master (
       request <= 1'b0;
     end else if (accept) begin
       request <= 1'b1;
-    end else if (complete | abandon) begin
+    end else if (outcome) begin
       request <= 1'b0;
     end
   end
@@ -106,27 +121,52 @@ module ring_master (
     end
   end
 
+  // Late register
+  // A word that starts an access is not refused, so the register is empty
+  // from then until that access's outcome and never has to hold two words.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      late_valid <= 1'b0;
+    end else begin
+      late_valid <= refuse & (outcome | late_valid);
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (refuse) begin
+      late_write   <= ring_in_data[31];
+      late_tile    <= ring_in_data[30:28];
+      late_address <= ring_in_data[27:24];
+      late_data    <= ring_in_data[15:0];
+    end
+  end
+
   // Reply register
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       reply_valid <= 1'b0;
     end else begin
-      reply_valid <= refuse | complete | abandon;
+      reply_valid <= outcome | late_valid | refuse;
     end
   end
 
   always_ff @(posedge ring_clk) begin
     reply_executed <= complete;
-    if (refuse) begin
-      reply_write   <= ring_in_data[31];
-      reply_tile    <= ring_in_data[30:28];
-      reply_address <= ring_in_data[27:24];
-      reply_data    <= ring_in_data[15:0];
-    end else begin
+    if (outcome) begin
       reply_write   <= held_write;
       reply_tile    <= ring_place(held_hops);
       reply_address <= held_address;
       reply_data    <= complete ? acknowledge_data : held_data;
+    end else if (late_valid) begin
+      reply_write   <= late_write;
+      reply_tile    <= late_tile;
+      reply_address <= late_address;
+      reply_data    <= late_data;
+    end else begin
+      reply_write   <= ring_in_data[31];
+      reply_tile    <= ring_in_data[30:28];
+      reply_address <= ring_in_data[27:24];
+      reply_data    <= ring_in_data[15:0];
     end
   end
 
@@ -159,11 +199,32 @@ module ring_master (
   // Core clock side
   // --------------------------------------------------------------------------
 
-  assign start  = ready_level & request_seen & !acknowledge & !in_flight;
+  assign start  = ready_level & request_armed & request_seen & !acknowledge & !in_flight;
   assign finish = rst_n & return_valid & in_flight & request_kept;
 
+  // Request armed
+  // After a core reset the request must be seen low once before an access
+  // starts, so that a request left in the ring side from power-up, before
+  // the ring side was reset with its clock running, is never taken for one.
   always_ff @(posedge clk) begin
-    core_ready <= ready_level;
+    if (!rst_n) begin
+      request_armed <= 1'b0;
+    end else if (!request_seen) begin
+      request_armed <= 1'b1;
+    end
+  end
+
+  // Core-ready level
+  always_ff @(posedge clk) begin
+    if (core_ready) begin
+      ready_hold <= '0;
+    end else begin
+      ready_hold <= {ready_hold[READY_HOLD-2:0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    core_ready <= ready_level & (core_ready | ready_hold[READY_HOLD-1]);
   end
 
   // Access state
