@@ -150,7 +150,10 @@ and every output with a 10 fF load.
 The two domains are reset apart, as section 7 of the specification sets out.
 At power-up the two resets may come in any order and at any length that
 spans a rising edge of their clock, and ``ring_clk`` may stay stopped until
-after ``rst_n`` rises, or stop later while no ring access is open. What each
+after ``rst_n`` rises, or stop later while no ring access is open.
+``ring_rst_n`` must stay low until ``ring_clk`` has run at power-up, since the
+ring port answers words as specified only after a ring reset that spans a
+rising edge of a running ``ring_clk``. What each
 reset shows at the ports is given below.
 
 =======================  ==================================================================
@@ -164,8 +167,9 @@ Event                    Seen at the ports
                          transfer in that cycle is taken. Egress grants its free space
                          again from that rise, since the tiles then hold no credit.
 Ring access, core reset  The reply word comes back "not executed". An access in flight
-                         when ``rst_n`` falls ends in the third or fourth ring cycle after
-                         it, executed if it was already acknowledged, else "not executed".
+                         when ``rst_n`` falls ends no later than the fourth ring cycle
+                         after it, executed if it was already acknowledged, else "not
+                         executed".
 ``ring_rst_n`` low       Words at the first two rising edges of ``ring_clk`` are still
                          handled, and ``ring_in`` is then ignored. An access in flight ends
                          without a reply. The core side and all traffic are not affected.

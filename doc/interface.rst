@@ -127,7 +127,10 @@ The ring port takes one word in each ring cycle and sends at most one reply
 word in each. A word that starts an access gets no reply in the ring cycle
 after it. Its reply, executed, leaves in the eighth ring cycle after the word,
 whatever words come in between, unless a core reset ends the access first
-(specification section 7.1). Every other word is answered "not executed": when
+(specification section 7.1). The one exception is the first access after a
+ring reset that ended an access the core had already launched: the core
+starts it only once the ended access's frame is back from the tile ring,
+and at 833 ps its reply can then leave one ring cycle later. Every other word is answered "not executed": when
 the core is not ready, while an access is open, and in the ring cycle of an
 access's reply and the one after it, while the handshake ends. At most one
 access is open at a time, so replies of executed accesses come in request
@@ -142,8 +145,13 @@ after it are therefore one ring cycle late, until a ring cycle brings no word
 or a word that starts an access. No reply is more than one ring cycle late,
 and none is lost but at a ring reset (specification section 7.2). A requester
 that repeats each word answered "not executed", even one that sends a word in
-every ring cycle, sees every access executed once the core is ready. The ring
-cycles above hold for a ``ring_clk`` of 5 ns and a ``clk`` of 769 or 833 ps.
+every ring cycle, sees each access executed once the core is ready, as long as
+it does not send new accesses without end. Which of several waiting accesses
+is taken depends only on the ring cycle in which its word comes, so a
+requester that needs a bound on the wait of each access sends one access at a
+time. The ring cycles above hold for a ``ring_clk`` of 5 ns and a ``clk`` of
+769 or 833 ps, while the request and acknowledge crossings together take less
+than 0.8 ns, against 0.29 ns in the layout at the slow corner.
 
 3.3 Tile ring frame
 -------------------
@@ -241,7 +249,9 @@ Access in the first cycle after ``rst_n``    The first cycle with ``enq_ready`` 
                                              the ring cycle in which the core-ready level is seen high,
                                              and a read of ERRORS then returns zero.
 Access in first cycle after ``ring_rst_n``   A word in the ring cycle that ends with the third rising
-                                             edge of ``ring_clk`` after the reset rises is taken.
+                                             edge of ``ring_clk`` after the reset rises is taken, or up
+                                             to two ring cycles later if the reset ended an open access.
                                              A read of ERRORS then returns the value that it held
-                                             before the reset.
+                                             before the reset, unless a clearing write was in flight
+                                             at the reset (specification section 7.2).
 ===========================================  ===========================================================

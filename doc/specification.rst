@@ -422,7 +422,8 @@ After the request falls, the ring side waits two ring cycles before it
 starts another access. An acknowledge can rise just before the core side sees
 the request fall, and the ring side sees it only two ring edges later, so
 without the wait a new access could take the old acknowledge. This relies on
-the ring period being longer than four core periods. A word that comes during
+the ring period being longer than four core periods and the two crossings'
+delays together. A word that comes during
 the wait is answered "not executed".
 
 The acknowledge data register has no reset, so a core reset cannot change
@@ -459,18 +460,22 @@ leave late. Outputs may still change in the first
 two cycles after ``rst_n`` falls.
 
 A core reset alone leaves the ring side running. The ring's core-ready level
-falls with the ready level and stays low for at least 14 core cycles, which is
-over two ring periods, so that a running ring side sees every core reset that
-takes effect. Accesses are answered "not executed" while the core is not ready.
-An access in flight when the core reset comes ends in the third or fourth ring
-cycle after the one in which ``rst_n`` falls: with its executed reply if the
-ring side has seen its acknowledge, else "not executed", even if it has
-executed. No read has a side effect, and every ring register but ERRORS can be
-written twice without harm, so either outcome is safe. After every core reset
-the core side starts an access only once it has seen the synchronized request
-low, so a request that a core reset cut off, or one left in the ring side from
-power-up before the ring side was reset with its clock running, never starts
-one. The ring-visible tile registers return to their reset values.
+falls one cycle after the ready level and stays low for at least 24 core
+cycles (18.5 ns at 769 ps), so that a running ring side sees every core reset
+that takes effect, and ends an access that was open, or that it took while it
+still saw the level high, before the core side may start one. The core side
+starts an access only while that level is high. Accesses are answered "not
+executed" while the core is not ready. An access in flight when the core
+reset comes ends no later than the fourth ring cycle after the one in which
+``rst_n`` falls: with its executed reply if the ring side has seen its
+acknowledge, else "not executed", in the third or fourth ring cycle, even if
+it has executed. No read has a side effect, and every ring register but ERRORS
+can be written twice without harm, so either outcome is safe. After every core
+reset the core side starts an access only once it has seen the synchronized
+request low, so a request that a core reset cut off, or one left in the ring
+side from power-up before the ring side was reset with its clock running,
+never starts one. The ring-visible tile registers return to their reset
+values.
 A clearing write to ERRORS that got no executed reply may still have executed,
 and its repetition can clear an overflow that came after it. Software reads
 ERRORS before it repeats such a write.
@@ -490,13 +495,19 @@ the result, and a new access starts only once the acknowledge level has
 fallen. The core side, the tiles and all traffic are not affected, and every
 tile register, ERRORS included, keeps its value. A clearing write to ERRORS
 that was in flight may have executed, as in section 7.1. A reply still held in
-the late register at the third edge is lost.
+the late register at the third edge is lost. A word is taken only once the
+request has been low for two ring cycles (section 6.5), so after a short reset
+that ended an open access the first word is taken up to two ring cycles later
+than the third edge.
 
 ``ring_clk`` may stop while no access is open, from power-up on, and the core
 side does not need it. At power-up the ring side's registers hold any value
 until it has been reset with its clock running, and the core launches nothing
 from them, so the two resets may come in any order and of any length, with
-``ring_clk`` running or stopped until after ``rst_n`` rises.
+``ring_clk`` running or stopped until after ``rst_n`` rises. The ring port
+answers words as specified only after a ring reset that spans a rising edge of
+a running ``ring_clk``, so ``ring_rst_n`` must stay low until ``ring_clk`` has
+run at power-up. A ring reset while ``ring_clk`` is stopped has no effect.
 
 8 Clocking
 ==========

@@ -24,9 +24,11 @@ module ring_master (
 );
 
   // The core-ready level stays low for READY_HOLD + 1 core cycles after every
-  // core reset, over two ring periods at 769 ps, so that a running ring side
-  // sees each core reset and ends an access that it left open.
-  localparam int READY_HOLD = 13;
+  // core reset (18.5 ns at 769 ps). A running ring side then sees each core
+  // reset and ends an access left open, or one taken while it still saw the
+  // level high, before the core may start one. A reset of 20 cycles or more
+  // holds the level low for longer anyway.
+  localparam int READY_HOLD = 23;
 
   // Ring order 0, 1, 2, 3, 7, 6, 5, 4 maps a tile to its hop count and back
   function automatic logic [2:0] ring_place(input logic [2:0] index);
@@ -199,7 +201,7 @@ module ring_master (
   // Core clock side
   // --------------------------------------------------------------------------
 
-  assign start  = ready_level & request_armed & request_seen & !acknowledge & !in_flight;
+  assign start  = core_ready & request_armed & request_seen & !acknowledge & !in_flight;
   assign finish = rst_n & return_valid & in_flight & request_kept;
 
   // Request armed
