@@ -16,7 +16,11 @@ views that came to light in release 1.2 or on the new layout, and were fixed
 in release 1.3, are rows R27 to R30. The plan of the 1.3 GHz speed grade
 was reviewed against the requirements in the same way (R31 to R34), and two
 faults that its first layouts showed are rows R35 and R36. A weakness of
-the block bench that the release run's mutants showed is row R37. Each finding
+the block bench that the release run's mutants showed is row R37. Two faults
+of the ring master at its ring port and at power-up, and a weakness of the
+flat timing script, are rows R38 to R40. Their fixes were reviewed against
+the requirements in the same way, from the specification and the interface
+alone, and that review's findings are rows R41 to R43. Each finding
 below gives the failing case, its severity, the fix taken into the
 specification, and the test or run that covers it. Test names are runs of the
 tile bench (``tb/sched_tile_tb.sv``) or of the block bench
@@ -384,3 +388,94 @@ The findings and their coverage are listed below.
      - Mutants of ``egress_sched_1300`` without the release bars, 20 of 20
        control mutants caught, and the bench on a copy whose count resets
        to 16 (24 failures), run 018.
+   * - R38
+     - A requester sends a word in every ring cycle while an access is open.
+       Every word is refused in the next ring cycle, and the executed reply,
+       which waited for a ring cycle without a refusal, never leaves. The
+       request stays high, so every later word is refused too and the
+       register port hangs. The not-executed reply of an access that a core
+       reset ended waited in the same way.
+     - serious
+     - The outcome of the open access takes the reply register in the ring
+       cycle after it is known. A word refused in that cycle, and each word
+       refused right after a late one, waits one ring cycle in a late
+       register. No reply is more than one ring cycle late, and the executed
+       reply leaves in the eighth ring cycle after its word (interface,
+       section 3.2).
+     - Block ring bench (``tests/bench/egress_sched_ring_tb.sv``), runs
+       ``stream``, ``stream_one`` and ``stream_reset``, which fail on the
+       design before the fix, run 019.
+   * - R39
+     - At power-up the ring side holds a request and a write of BEEF to
+       SCRATCH of tile 0 until it is reset with its clock running. The core's
+       ready level rises first and the core launches the write. With
+       ``ring_clk`` stopped through the core reset, about one power-up state
+       in sixteen writes a tile register that nobody wrote.
+     - serious
+     - After every core reset the core starts an access only once it has
+       seen the synchronized request low. The ring's core-ready level stays
+       low for at least 24 core cycles after every core reset, so that an
+       access that a short reset cut off still ends "not executed" (R41).
+       ``ring_clk`` may stop while no access is open (specification,
+       sections 7.1 and 7.2).
+     - Block ring bench, runs ``power_up_a`` and ``power_up_b``, which fail
+       on the design before the fix, and the locked bench's first access
+       after a core reset, run 019.
+   * - R40
+     - The flat timing script counted unconstrained endpoints but passed
+       whatever the count, so a constraint that matches nothing only once
+       the levels are joined would be signed off.
+     - minor
+     - An unconstrained endpoint at any corner and mode fails the verdict.
+     - ``make flat-timing-bad``, whose third case leaves ``ring_out_valid``
+       without its output delay, run 019.
+   * - R41
+     - A core reset of one cycle comes while the ring side still sees the
+       core-ready level high, and it takes a word. With the level held low
+       for 14 core cycles and the core starting on its own ready level, the
+       core launches that access, the ring side then ends it "not executed",
+       and the next access waits for the dropped frame, so its reply leaves
+       up to two ring cycles after the stated eighth. After a ring reset
+       that ended a launched access, the next access can wait in the same
+       way.
+     - serious
+     - The core starts an access only while the ring's core-ready level is
+       high, and that level stays low for at least 24 core cycles (18.5 ns
+       at 769 ps), longer than the ring side takes to end such an access and
+       the core to see its request fall. A reset of 20 cycles or more keeps
+       the timing of the first access. The ring-reset case stays, and the
+       interface states it: at 833 ps the first access after such a reset
+       can get its reply one ring cycle late.
+     - Block ring bench ``stream_reset``, the locked bench's
+       ``errors_first_access`` at both periods, run 019.
+   * - R42
+     - The ring's core-ready level and ``deq_credit_ready`` rise at one
+       ``clk`` edge. Where that edge comes within the crossing's delay and
+       setup time (about 0.13 ns of 5 ns) before a ring edge, the ring side
+       sees the level one ring edge later, and the word at the third ring
+       edge after ``deq_credit_ready`` rises is refused. Simulation without
+       delays never shows it.
+     - minor
+     - None in this release. The first access after a core reset is given in
+       the interface from the ring cycle in which the core-ready level is
+       seen high. Letting the level lead by a cycle would change the first
+       access that the locked bench checks.
+     - Not covered; listed as open.
+   * - R43
+     - Statements of the documents that were wrong or missing: the
+       ring-cycle counts rest on the crossing delays, which one core period
+       each would break at 833 ps; an access in flight at a core reset whose
+       acknowledge is already being synchronized ends before the third ring
+       cycle; a requester that interleaves two streams of accesses can see
+       one stream starve; a read of ERRORS after a ring reset returns the
+       cleared value if a clearing write was in flight; after a short ring
+       reset that ended an open access the first word is taken up to two
+       ring cycles after the third edge; a ring reset with ``ring_clk``
+       stopped has no effect.
+     - minor
+     - The interface and the specification state each case: the crossing
+       delays that the counts need (0.8 ns together, 0.29 ns in the layout),
+       "no later than the fourth ring cycle", the fairness limit, the ERRORS
+       exception, the quiet time after a ring reset, and that ``ring_rst_n``
+       must stay low until ``ring_clk`` has run at power-up.
+     - Documents alone; the crossing delays in run 019.
