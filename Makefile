@@ -192,6 +192,34 @@ define bench_period
 	  exit $$status
 endef
 
+# -----------------------------------------------------------------------------
+# Power-up bench of the block
+# -----------------------------------------------------------------------------
+# It forces the ring master's registers into power-up states by hierarchical
+# reference, so it runs here and not among the sign-off's benches.
+POWER_UP_DIR   ?= $(BUILD_DIR)/power-up
+POWER_UP_TB    := egress_sched_power_up_tb
+POWER_UP_RUNS  := power_up_a power_up_b
+POWER_UP_GRADE := 0.769 0.833
+
+.PHONY: bench-power-up
+bench-power-up:
+	@rm -rf $(POWER_UP_DIR) && mkdir -p $(POWER_UP_DIR)
+	@python3 scripts/cell_models.py --models $(KIT_CELL_DIR) --out $(POWER_UP_DIR)/cells.v rtl/cell_clock_gate.sv
+	@$(call verilate_command,$(POWER_UP_DIR)/obj,$(TILE_LIST) $(TOP_LIST),$(KIT_CELL_MODELS) $(POWER_UP_DIR)/cells.v \
+	  tests/bench/$(POWER_UP_TB).sv,$(POWER_UP_TB)) > $(POWER_UP_DIR)/build.log 2>&1 || { tail -20 $(POWER_UP_DIR)/build.log; exit 1; }
+	@status=0; \
+	  for run in $(POWER_UP_RUNS); do \
+	    for period in $(POWER_UP_GRADE); do \
+	      log=$(POWER_UP_DIR)/$${run}_$$period.log; \
+	      timeout 300 $(POWER_UP_DIR)/obj/$(POWER_UP_TB) +test=$$run +period_ns=$$period > $$log 2>&1 || true; \
+	      if $(call bench_verdict,$$log); then verdict=pass; else verdict=FAIL; status=1; fi; \
+	      echo "power-up bench $$run at $$period ns: $$verdict"; \
+	      grep -h '^power_up\|^BENCH FAIL' $$log | tail -2; \
+	    done; \
+	  done; \
+	  exit $$status
+
 .PHONY: bench-period bench-period-tile bench-period-top
 bench-period: bench-period-tile bench-period-top
 bench-period-tile:
@@ -251,7 +279,7 @@ tools-check:
 
 # The tile's chains are stitched again behind its clock tree, so CI traces
 # and shifts the chains of the routed netlists too
-ci: bench synth equiv-final $(LAYOUT_CI) slvt early ci-gate ci-scan
+ci: bench bench-power-up synth equiv-final $(LAYOUT_CI) slvt early ci-gate ci-scan
 
 .PHONY: ci-scan
 ci-scan: $(LAYOUT_CI)
@@ -269,7 +297,8 @@ ci-gate: $(LAYOUT_CI)
 # report. The project's own scripts follow the command, and the layouts are
 # compared with those of release 1.1, whose outline, pins and grid the chip
 # top holds.
-OWN_CHECKS ?= floorplan-check slvt route-gate scan-shift xcheck flat-timing clock-hierarchy ir-maps worst-paths \
+OWN_CHECKS ?= floorplan-check slvt route-gate scan-shift xcheck bench-power-up flat-timing clock-hierarchy ir-maps \
+              worst-paths \
               release-compare
 
 # SIGNOFF_FLAGS=--release applies the release bars, under which nothing may

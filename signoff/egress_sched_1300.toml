@@ -86,10 +86,11 @@ top      = "egress_sched_counts_tb"
 files    = ["tests/bench/egress_sched_counts_tb.sv"]
 plusargs = ["+period_ns=0.769"]
 
-# Ring port replies with a word in every ring cycle, across core resets, and
-# from power-up states forced into the ring master (doc/interface.rst,
-# section 3.2, and specification, sections 7.1 and 7.2)
+# Ring port replies with a word in every ring cycle and across core resets
+# (doc/interface.rst, section 3.2). The power-up bench forces registers by
+# hierarchical reference, which the mutant runs cannot build, so make
+# bench-power-up runs it instead.
 [[extra_bench]]
 top      = "egress_sched_ring_tb"
 files    = ["tests/bench/egress_sched_ring_tb.sv"]
-plusargs = ["+test=stream +period_ns=0.769", "+test=stream_one +period_ns=0.769", "+test=stream_reset +period_ns=0.769", "+test=power_up_a +period_ns=0.769", "+test=power_up_b +period_ns=0.769"]
+plusargs = ["+test=stream +period_ns=0.769", "+test=stream_one +period_ns=0.769", "+test=stream_reset +period_ns=0.769"]

@@ -1,5 +1,5 @@
 // =============================================================================
-// egress_sched_ring_tb.sv  Ring port replies under streams, resets and power-up
+// egress_sched_ring_tb.sv  Ring port replies under streams and core resets
 // =============================================================================
 module egress_sched_ring_tb;
 
@@ -667,221 +667,6 @@ module egress_sched_ring_tb;
       fail($sformatf("only %0d of %0d core resets met an open access", reset_hits, lengths.size()));
   endtask
 
-  // ---------------------------------------------------------------------------
-  // Power-up with a write held in the ring side
-  // ---------------------------------------------------------------------------
-
-  task automatic test_power_up_a();
-    force dut.u_ring_master.request                      = 1'b1;
-    force dut.u_ring_master.held_write                   = 1'b1;
-    force dut.u_ring_master.held_hops                    = 3'd0;
-    force dut.u_ring_master.held_address                 = SCRATCH;
-    force dut.u_ring_master.held_data                    = 16'hbeef;
-    force dut.u_ring_master.acknowledge                  = 1'b0;
-    force dut.u_ring_master.u_acknowledge_sync.capture   = 1'b0;
-    force dut.u_ring_master.u_acknowledge_sync.data_out  = 1'b0;
-    // The core-ready synchronizer starts high too, so that the ring reset alone
-    // clears the request and the ring side does not first end it as an access
-    // that the core reset cut off
-    force dut.u_ring_master.u_core_ready_sync.capture    = 1'b1;
-    force dut.u_ring_master.u_core_ready_sync.data_out   = 1'b1;
-    force dut.u_ring_reset_sync.u_sync.capture           = 1'b1;
-    force dut.u_ring_reset_sync.u_sync.data_out          = 1'b1;
-    #1;
-    release dut.u_ring_master.request;
-    release dut.u_ring_master.held_write;
-    release dut.u_ring_master.held_hops;
-    release dut.u_ring_master.held_address;
-    release dut.u_ring_master.held_data;
-    release dut.u_ring_master.acknowledge;
-    release dut.u_ring_master.u_acknowledge_sync.capture;
-    release dut.u_ring_master.u_acknowledge_sync.data_out;
-    release dut.u_ring_master.u_core_ready_sync.capture;
-    release dut.u_ring_master.u_core_ready_sync.data_out;
-    release dut.u_ring_reset_sync.u_sync.capture;
-    release dut.u_ring_reset_sync.u_sync.data_out;
-
-    reset_registers();
-    fork
-      begin
-        repeat (12) @(negedge clk);
-        rst_n = 1;
-      end
-      begin
-        #15_000;
-        ring_rst_n = 1;
-      end
-    join
-    #240_000;
-
-    queue.delete();
-    enqueue(request_word(0, 0, SCRATCH, 16'h0000));
-    gentle_reads("power_up_a");
-    summary("power_up_a");
-  endtask
-
-  // ---------------------------------------------------------------------------
-  // Power-up states with ring_clk stopped through the core reset
-  // ---------------------------------------------------------------------------
-  task automatic check_links_ready(bit expected, string when);
-    bit [7:0] level = expected ? 8'hff : 8'h00;
-    if (enq_ready !== level || deq_credit_ready !== level)
-      fail($sformatf("%s: enq_ready %h, deq_credit_ready %h, expected %h", when, enq_ready, deq_credit_ready, level));
-  endtask
-
-  // Ring place of a tile, in the ring order 0, 1, 2, 3, 7, 6, 5, 4
-  function automatic bit [2:0] ring_place(int tile);
-    return 3'(tile < 4 ? tile : 11 - tile);
-  endfunction
-
-  // Every register of the ring master without a reset, its synchronizers and
-  // both reset synchronizers take random values. Its ring-side registers with
-  // a reset are drawn too: with ring_clk stopped that reset cannot act. The
-  // request, its write bit and the acknowledge step through their eight
-  // combinations, and the held address names ENQ_COUNT, DEQ_COUNT or SCRATCH
-  // in three states of four.
-  bit [31:0] draw [12];
-
-  function automatic void draw_power_up_state(int state);
-    int tile = $urandom_range(LINKS - 1);
-    foreach (draw[i])
-      draw[i] = $urandom;
-    draw[0][0]     = state[0];
-    draw[0][1]     = state[1];
-    draw[0][2]     = state[2];
-    draw[0][7:4]   = state % 32 < 24 ? RW_REGISTERS[(state / 8) % 3] : draw[0][7:4];
-    draw[0][10:8]  = ring_place(tile);
-    draw[0][31:16] = draw[0][31:16] == 0 ? 16'h0001 : draw[0][31:16];
-  endfunction
-
-  task automatic force_power_up_state();
-    force dut.u_ring_master.request                      = draw[0][0];
-    force dut.u_ring_master.request_low                  = draw[11][1:0];
-    force dut.u_ring_master.held_write                   = draw[0][1];
-    force dut.u_ring_master.held_hops                    = draw[0][10:8];
-    force dut.u_ring_master.held_address                 = draw[0][7:4];
-    force dut.u_ring_master.held_data                    = draw[0][31:16];
-    force dut.u_ring_master.late_valid                   = draw[1][0];
-    force dut.u_ring_master.late_write                   = draw[1][1];
-    force dut.u_ring_master.late_tile                    = draw[1][4:2];
-    force dut.u_ring_master.late_address                 = draw[1][8:5];
-    force dut.u_ring_master.late_data                    = draw[2][15:0];
-    force dut.u_ring_master.reply_valid                  = draw[3][0];
-    force dut.u_ring_master.reply_write                  = draw[3][1];
-    force dut.u_ring_master.reply_tile                   = draw[3][4:2];
-    force dut.u_ring_master.reply_address                = draw[3][8:5];
-    force dut.u_ring_master.reply_executed               = draw[3][9];
-    force dut.u_ring_master.reply_data                   = draw[4][15:0];
-    force dut.u_ring_master.request_armed                = draw[5][0];
-    force dut.u_ring_master.ready_hold                   = draw[6][22:0];
-    force dut.u_ring_master.core_ready                   = draw[5][1];
-    force dut.u_ring_master.in_flight                    = draw[5][2];
-    force dut.u_ring_master.request_kept                 = draw[5][3];
-    force dut.u_ring_master.acknowledge                  = draw[0][2];
-    force dut.u_ring_master.acknowledge_data             = draw[7][15:0];
-    force dut.u_ring_master.return_valid                 = draw[5][4];
-    force dut.u_ring_master.frame_out_valid              = draw[5][5];
-    force dut.u_ring_master.launch_write                 = draw[8][0];
-    force dut.u_ring_master.launch_hops                  = draw[8][3:1];
-    force dut.u_ring_master.launch_address               = draw[8][7:4];
-    force dut.u_ring_master.launch_data                  = draw[9][15:0];
-    force dut.u_ring_master.u_request_sync.capture       = draw[10][0];
-    force dut.u_ring_master.u_request_sync.data_out      = draw[10][1];
-    force dut.u_ring_master.u_acknowledge_sync.capture   = draw[10][2];
-    force dut.u_ring_master.u_acknowledge_sync.data_out  = draw[10][3];
-    force dut.u_ring_master.u_core_ready_sync.capture    = draw[10][4];
-    force dut.u_ring_master.u_core_ready_sync.data_out   = draw[10][5];
-    force dut.u_core_reset_sync.u_sync.capture           = draw[10][6];
-    force dut.u_core_reset_sync.u_sync.data_out          = draw[10][7];
-    force dut.u_ring_reset_sync.u_sync.capture           = draw[10][8];
-    force dut.u_ring_reset_sync.u_sync.data_out          = draw[10][9];
-    #1;
-    release dut.u_ring_master.request;
-    release dut.u_ring_master.request_low;
-    release dut.u_ring_master.held_write;
-    release dut.u_ring_master.held_hops;
-    release dut.u_ring_master.held_address;
-    release dut.u_ring_master.held_data;
-    release dut.u_ring_master.late_valid;
-    release dut.u_ring_master.late_write;
-    release dut.u_ring_master.late_tile;
-    release dut.u_ring_master.late_address;
-    release dut.u_ring_master.late_data;
-    release dut.u_ring_master.reply_valid;
-    release dut.u_ring_master.reply_write;
-    release dut.u_ring_master.reply_tile;
-    release dut.u_ring_master.reply_address;
-    release dut.u_ring_master.reply_executed;
-    release dut.u_ring_master.reply_data;
-    release dut.u_ring_master.request_armed;
-    release dut.u_ring_master.ready_hold;
-    release dut.u_ring_master.core_ready;
-    release dut.u_ring_master.in_flight;
-    release dut.u_ring_master.request_kept;
-    release dut.u_ring_master.acknowledge;
-    release dut.u_ring_master.acknowledge_data;
-    release dut.u_ring_master.return_valid;
-    release dut.u_ring_master.frame_out_valid;
-    release dut.u_ring_master.launch_write;
-    release dut.u_ring_master.launch_hops;
-    release dut.u_ring_master.launch_address;
-    release dut.u_ring_master.launch_data;
-    release dut.u_ring_master.u_request_sync.capture;
-    release dut.u_ring_master.u_request_sync.data_out;
-    release dut.u_ring_master.u_acknowledge_sync.capture;
-    release dut.u_ring_master.u_acknowledge_sync.data_out;
-    release dut.u_ring_master.u_core_ready_sync.capture;
-    release dut.u_ring_master.u_core_ready_sync.data_out;
-    release dut.u_core_reset_sync.u_sync.capture;
-    release dut.u_core_reset_sync.u_sync.data_out;
-    release dut.u_ring_reset_sync.u_sync.capture;
-    release dut.u_ring_reset_sync.u_sync.data_out;
-  endtask
-
-  task automatic test_power_up_b();
-    int states = 48;
-    void'($value$plusargs("states=%d", states));
-
-    for (int s = 0; s < states; s++) begin
-      stop_ring_clock();
-      @(negedge clk);
-      rst_n      = 0;
-      ring_rst_n = 0;
-      reset_registers();
-      draw_power_up_state(s);
-      force_power_up_state();
-
-      // Links follow the ready level from the third edge of the reset on
-      repeat (2) @(negedge clk);
-      repeat (10) begin
-        @(negedge clk);
-        check_links_ready(0, $sformatf("state %0d, core reset", s));
-      end
-      rst_n = 1;
-      for (int k = 1; k <= 7; k++) begin
-        @(negedge clk);
-        check_links_ready(k == 7, $sformatf("state %0d, edge %0d after rst_n rose", s, k));
-      end
-      repeat (93) @(negedge clk);
-
-      // Ring clock and its reset
-      ring_running = 1;
-      #15_000;
-      ring_rst_n = 1;
-      repeat (2) @(posedge ring_clk);
-      @(negedge ring_clk);
-
-      // Every RW register of every tile reads zero
-      queue.delete();
-      for (int t = 0; t < LINKS; t++)
-        foreach (RW_REGISTERS[i])
-          enqueue(request_word(0, t, RW_REGISTERS[i], 16'h0000));
-      gentle_reads($sformatf("state %0d", s));
-    end
-    summary("power_up_b");
-    $display("power_up_b: %0d power-up states", states);
-  endtask
-
   // ===========================================================================
   // Run
   // ===========================================================================
@@ -893,16 +678,7 @@ module egress_sched_ring_tb;
     void'($urandom(seed));
     $display("%s: clk %0d ps, ring_clk %0d ps, seed %0d", test_name, clk_period_ps, 2 * ring_half_ps, seed);
 
-    // In power_up_a the held request must outlive the core reset. With its
-    // reset synchronizer out of reset, the ring side clears the request at its
-    // third edge, and the core is ready six core cycles after rst_n rises. At
-    // 769 ps the ring clock first rises at 4.37 ns and the core is ready at
-    // 13.5 ns, 0.9 ns before the clearing edge at 14.37 ns. At 833 ps the core
-    // is ready 1.1 ns later, so the first rise moves 1.2 ns later, to 5.57 ns,
-    // which keeps that order.
-    if (test_name == "power_up_a")
-      ring_first_rise_ps = clk_period_ps > 800 ? 5570 : 4370;
-    ring_running = test_name != "power_up_b";
+    ring_running = 1;
     fork
       core_clock();
       ring_clock();
@@ -913,8 +689,6 @@ module egress_sched_ring_tb;
       "stream":       test_stream();
       "stream_one":   test_stream_one();
       "stream_reset": test_stream_reset();
-      "power_up_a":   test_power_up_a();
-      "power_up_b":   test_power_up_b();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
