@@ -418,9 +418,10 @@ The findings and their coverage are listed below.
        access that a short reset cut off still ends "not executed" (R41).
        ``ring_clk`` may stop while no access is open (specification,
        sections 7.1 and 7.2).
-     - Block ring bench, runs ``power_up_a`` and ``power_up_b``, which fail
-       on the design before the fix, and the locked bench's first access
-       after a core reset, run 019.
+     - Block power-up bench (``tests/bench/egress_sched_power_up_tb.sv``,
+       ``make bench-power-up``), runs ``power_up_a`` and ``power_up_b``,
+       which fail on the design before the fix, and the locked bench's
+       first access after a core reset, run 019.
    * - R40
      - The flat timing script counted unconstrained endpoints but passed
        whatever the count, so a constraint that matches nothing only once

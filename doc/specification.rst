@@ -686,9 +686,15 @@ runs the first and checks, in every tile, the gate enables and the write edge
 of section 5.4 inside the RTL, which no port shows. A third testbench of the
 block, of its own and at the ports, reads every tile register over the ring
 after a core reset and after counted traffic on each link, which the first
-reads only after a write. The sign-off counts the second and third for
-coverage and mutants, but not under the release bars, where the first
-testbench's score stands alone.
+reads only after a write. A fourth, also at the ports, sends a word in
+every ring cycle, with and without core resets, and checks the ring cycle
+of every reply (interface section 3.2). The sign-off counts the second,
+third and fourth for coverage and mutants, but not under the release bars,
+where the first testbench's score stands alone. A fifth testbench forces
+the ring master's registers into power-up states by hierarchical reference
+and reads every writable tile register after the resets. The mutant runs
+cannot build such a bench, so ``make bench-power-up`` runs it at both
+periods.
 
 14 Releases and Engineering Change
 ==================================
@@ -732,6 +738,14 @@ the tile is placed into its handed-off outline instead of one sized from
 the netlist, and routed wires are extracted as the sign-off extracts them.
 The outline, pins, pin order, tile arrangement, power grid and scan ports
 stay as release 1.3 has them.
+
+Release 2.1 changes the ring master alone (sections 6.5, 7.1 and 7.2): the
+outcome of an access takes the reply register at once, and no access is
+started from the ring side's power-up state or while the ring's core-ready
+level is low. The tile's RTL, netlist, layout and views are those of release
+2.0. The block is synthesized and laid out again with the flow of release
+2.0, in the same outline, pins, pin order, tile arrangement, power grid and
+scan ports, and its own scan chains grow by the 49 new flops.
 
 The stage that changed the routed tile in release 1.2 is kept for a later
 change. It takes the change's patch of ``rtl/``, ``model/`` and ``tb/`` and a
