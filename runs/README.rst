@@ -455,3 +455,53 @@ placement on.
      - none
      - 0
      - 2,567.0
+   * - `019 <019-release-signoff.rst>`__
+     - top
+     - 87b6028
+     - routed with the first ring master mend; sign-off slack, clocks, electrical and crossings at 769 ps, PASS
+     - +44.1
+     - 0
+     - +7.5 (fast)
+     - none
+     - 0
+     - 2,588.9
+   * - `019 <019-release-signoff.rst>`__
+     - tile
+     - 415aef8
+     - whole sign-off at 769 ps, release bars, PASS
+     - +22.2
+     - 0
+     - +10.5 (fast)
+     - none
+     - 0
+     - 6,436.5
+   * - `019 <019-release-signoff.rst>`__
+     - tile
+     - 415aef8
+     - whole sign-off at 833 ps, release bars, PASS
+     - +86.2
+     - 0
+     - +10.5 (fast)
+     - none
+     - 0
+     - 6,436.5
+   * - `019 <019-release-signoff.rst>`__
+     - top
+     - 3cc814b
+     - whole sign-off at 769 ps, release bars, PASS
+     - +36.6
+     - 0
+     - +8.0 (fast)
+     - none
+     - 0
+     - 2,536.2
+   * - `019 <019-release-signoff.rst>`__
+     - top
+     - 3cc814b
+     - whole sign-off at 833 ps, release bars, PASS; release 2.1
+     - +100.6
+     - 0
+     - +8.0 (fast)
+     - none
+     - 0
+     - 2,536.2
