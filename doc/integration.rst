@@ -9,14 +9,17 @@ Egress Scheduler Integration Notes
 the hardened tile ``sched_tile`` in a 4 x 2 array and the shared logic around
 them, and it is delivered as one hard block in ASAP7. The outline, pin sides
 and tile arrangement below are fixed from the RTL freeze on. The views for
-the chip top come from release 2.0, one layout built for a core clock of
-1.3 GHz (769 ps) and signed off at 1.3 GHz and at 1.2 GHz (833 ps). It
-replaces release 1.3 as the 1.2 GHz part as well. The outline, pins, pin
-order, tile arrangement, power grid and scan ports are those of release
-1.3, as release 1.1 fixed them, and ``make release-compare`` shows them
-unchanged against release 1.3's routed levels, so the chip top's floorplan
-and grid stand. Figures in these notes come from release 2.0's sign-off
-from a clean checkout, run 018, unless another run is named. Releases 1.3
+the chip top come from release 2.1, one layout built for a core clock of
+1.3 GHz (769 ps) and signed off at 1.3 GHz and at 1.2 GHz (833 ps). Release
+2.1 changes the ring master's reply timing and power-up behaviour (section
+7 and doc/interface.rst, section 3.2) and lays the block out again; the
+tile and its views are those of release 2.0. The outline, pins, pin order,
+tile arrangement, power grid and scan ports are those of release 1.3, as
+release 1.1 fixed them, and ``make release-compare`` shows them unchanged
+against release 1.3's routed levels, so the chip top's floorplan and grid
+stand. Figures in these notes come from release 2.1's sign-off, run 019,
+unless another run is named. Release 2.0 (commit d4a7d63, run 018),
+release 1.3
 (commit fc55d0b, run 015), 1.2 (commit c45913a, run 013) and 1.1 (commit
 9f139c4, run 011) build from their own commits.
 
@@ -109,9 +112,9 @@ same at both grades.
 ======  =====  =====  ========  ====
 Corner  Least  Mean   Greatest  Skew
 ======  =====  =====  ========  ====
-SS      477.1  489.9  511.1     34.0
-TT      362.8  375.4  394.0     31.2
-FF      297.7  310.3  327.4     29.6
+SS      482.9  494.0  521.2     38.3
+TT      369.2  379.2  400.8     31.6
+FF      303.4  313.8  332.1     28.7
 ======  =====  =====  ========  ====
 
 The specification allows at most 650 ps of insertion and 120 ps of skew at
@@ -189,9 +192,9 @@ Chains           Inputs and outputs                      Flops each      Clock
 ===============  ======================================  ==============  ============
 Tile N, chain k  ``scan_in[9N+k]``, ``scan_out[9N+k]``,  1,112 or 1,113  ``clk``
                  N from 0 to 7, k from 0 to 8
-Block's own      ``scan_in[72]`` to ``[74]``,            950             ``clk``
+Block's own      ``scan_in[72]`` to ``[74]``,            958             ``clk``
                  ``scan_out[72]`` to ``[74]``
-Ring             ``scan_in[75]``, ``scan_out[75]``       59              ``ring_clk``
+Ring             ``scan_in[75]``, ``scan_out[75]``       84              ``ring_clk``
 ===============  ======================================  ==============  ============
 
 ASAP7's scan flops have only QN, so the chains invert from flop to flop. A
@@ -202,10 +205,13 @@ stitched again behind its clock tree, leaf by leaf and clock gate by clock
 gate, so their order is not that of release 1.0, nor one that follows the
 flops' places. Release 1.3 is stitched afresh on its new layout, so its
 order is not that of release 1.2 either, and release 2.0 is stitched afresh
-on its own layout, so its order is not that of release 1.3. The ports, chain count and lengths
-are unchanged from release 1.2: the tile's 10,011 flops, the ERRORS flop
-``u_ring_node.credit_overflow`` among them, fill three chains of 1,113 and
-six of 1,112. In functional mode ``scan_en`` must be held
+on its own layout, so its order is not that of release 1.3. Release 2.1
+keeps the tile's chains of release 2.0 and stitches the block's afresh. The
+tile's ports, chain count and lengths are unchanged from release 1.2: its
+10,011 flops, the ERRORS flop ``u_ring_node.credit_overflow`` among them,
+fill three chains of 1,113 and six of 1,112. The block's own chains hold 49
+flops more than in release 2.0, the ring master's late reply register and
+its core-ready hold, with the same ports. In functional mode ``scan_en`` must be held
 low, and the scan ports are static.
 
 9 Bumps and Power
@@ -229,18 +235,18 @@ Level         Grade    Power    Annotated pins   Worst static drop      Limit
 ============  =======  =======  ===============  =====================  =====
 sched_tile    1.3 GHz  9.51 mW  100% of 168,426  0.306% (2.14 mV, VDD)  0.6%
 sched_tile    1.2 GHz  8.79 mW  100% of 168,426  0.282% (1.98 mV, VDD)  0.6%
-egress_sched  1.3 GHz  90.8 mW  100% of 59,438   0.864% (6.05 mV, VSS)  1.8%
-egress_sched  1.2 GHz  83.9 mW  100% of 59,438   0.798% (5.59 mV, VSS)  1.8%
+egress_sched  1.3 GHz  90.9 mW  100% of 58,959   0.639% (4.47 mV, VSS)  1.8%
+egress_sched  1.2 GHz  84.0 mW  100% of 58,959   0.591% (4.14 mV, VSS)  1.8%
 ============  =======  =======  ===============  =====================  =====
 
 The block's figure includes the eight tiles at the power of their own run at
 the same grade. The tile is fed at its M6 pin shapes and the block at the
-bump pads, so the two drops add. Their sum is 1.17% at the measured power of
-the 1.3 GHz grade, and 1.46% at 1.25 times that power, against the
-specification's 3% (1.08% and 1.35% at 1.2 GHz).
+bump pads, so the two drops add. Their sum is 0.945% at the measured power
+of the 1.3 GHz grade, and 1.18% at 1.25 times that power, against the
+specification's 3% (0.873% and 1.09% at 1.2 GHz).
 
 The maps below show the drop of each net, tile first, from the voltage tables
-of the 1.3 GHz grade's runs in run 018 at TT, whose workload draws the most
+of the 1.3 GHz grade's runs in run 019 at TT, whose workload draws the most
 power. ``make ir-maps`` draws each
 map 1040 pixels wide, with a
 colour scale in mV and a title that gives the level, net, corner, power and
@@ -249,31 +255,31 @@ worst drop, and marks the worst pin with a cross.
 .. figure:: images/ir_sched_tile_VDD.png
    :width: 640
 
-   sched_tile, VDD, TT, 9.51 mW at 1.3 GHz, run 018. Worst drop 2.14 mV.
+   sched_tile, VDD, TT, 9.51 mW at 1.3 GHz, run 019. Worst drop 2.14 mV.
 
 .. figure:: images/ir_sched_tile_VSS.png
    :width: 640
 
-   sched_tile, VSS, TT, 9.51 mW at 1.3 GHz, run 018. Worst rise 2.09 mV.
+   sched_tile, VSS, TT, 9.51 mW at 1.3 GHz, run 019. Worst rise 2.09 mV.
 
 .. figure:: images/ir_egress_sched_VDD.png
    :width: 640
 
-   egress_sched, VDD, TT, 90.8 mW with the tiles at 1.3 GHz, run 018. Worst
-   drop 4.32 mV.
+   egress_sched, VDD, TT, 90.9 mW with the tiles at 1.3 GHz, run 019. Worst
+   drop 4.39 mV.
 
 .. figure:: images/ir_egress_sched_VSS.png
    :width: 640
 
-   egress_sched, VSS, TT, 90.8 mW with the tiles at 1.3 GHz, run 018. Worst
-   rise 6.05 mV.
+   egress_sched, VSS, TT, 90.9 mW with the tiles at 1.3 GHz, run 019. Worst
+   rise 4.47 mV.
 
 10 Views
 ========
 
 ``make handoff`` gathers the views of both levels into ``build/handoff/``, a
-folder for each level, from the routed levels of release 2.0. Every view is
-new with the new layout. The LEFs keep the outline and every pin of release
+folder for each level, from the routed levels of release 2.1. The block's
+views are new with its new layout; the tile's are those of release 2.0. The LEFs keep the outline and every pin of release
 1.1. Each view and what it was checked against are given below.
 
 =============================  =====================================  =========================================
@@ -355,31 +361,37 @@ its pin (16 outputs, run 010). The views also count no wire between the last
 cell and an output pin, so since release 1.3 every output whose driver
 stands more than 20 um from its pin gets a buffer beside the pin in the
 block's post-route repair (six scan outputs in run 015, 21 outputs on the
-layout of release 2.0). The figures below are those of release 2.0's views
-(run 018). The views are written from the 1.3 GHz functional SDC, and the
+layout of release 2.0). The figures below are those of release 2.1's views
+(run 019). One arc misses the check's tolerance: ``scan_out[75]``, the ring
+chain's output, early rise at SS, 2.82 ps against 2.54 ps. Its driver, a
+``BUFx2`` 9.7 um from the pin, stands inside the 20 um at which the repair
+adds a pin buffer, and the view counts none of that wire. The view gives
+the arc 2.82 ps earlier than the routed block, which errs on the safe side
+for a hold check at the chip top, and the scan ports are static in
+functional mode. The views are written from the 1.3 GHz functional SDC, and the
 block's 1.2 GHz sign-off times the tiles by the same tile views.
 
 =======  ==========  =====  ====  ===========  ============
 Corner   Ports       Setup  Hold  Late output  Early output
 =======  ==========  =====  ====  ===========  ============
-slow     enqueue      0.01  0.01         0.67          0.61
-slow     credit       0.00  0.01         0.36          0.60
-slow     dequeue         -     -         0.41          0.81
-slow     time stamp   0.00  0.00            -             -
-slow     ring         0.48  0.03         1.06          1.59
-slow     scan         0.00  0.01         2.71          3.42
-typical  enqueue      0.01  0.01         0.52          0.51
-typical  credit       0.00  0.01         0.47          0.50
-typical  dequeue         -     -         0.52          0.61
-typical  time stamp   0.01  0.00            -             -
-typical  ring         0.32  0.01         0.82          1.13
-typical  scan         0.01  0.01         1.77          2.52
-fast     enqueue      0.01  0.01         0.47          0.38
-fast     credit       0.01  0.00         0.46          0.39
-fast     dequeue         -     -         0.46          0.45
+slow     enqueue      0.01  0.01         0.72          0.57
+slow     credit       0.00  0.00         0.41          0.58
+slow     dequeue         -     -         0.44          1.37
+slow     time stamp   0.00  0.01            -             -
+slow     ring         0.04  0.02         0.33          0.65
+slow     scan         0.01  0.00         2.41          2.97
+typical  enqueue      0.01  0.01         0.58          0.49
+typical  credit       0.00  0.00         0.53          0.49
+typical  dequeue         -     -         0.52          0.95
+typical  time stamp   0.00  0.01            -             -
+typical  ring         0.04  0.01         0.33          0.45
+typical  scan         0.01  0.01         1.64          1.91
+fast     enqueue      0.01  0.01         0.50          0.34
+fast     credit       0.01  0.00         0.49          0.37
+fast     dequeue         -     -         0.45          0.69
 fast     time stamp   0.00  0.00            -             -
-fast     ring         0.26  0.01         0.57          0.85
-fast     scan         0.01  0.01         1.33          1.97
+fast     ring         0.02  0.01         0.26          0.35
+fast     scan         0.01  0.01         1.16          1.40
 =======  ==========  =====  ====  ===========  ============
 
 11 Register ERRORS
@@ -404,15 +416,19 @@ write, since the repeat could clear an overflow that came after the first.
 - The sign-off's DRC runs on sampled windows (36 of 100 at the tile, 225 of
   1,125 at the block), and ASAP7 has no LVS deck that extracts devices.
 - The block's hold is repaired to 6 ps past the uncertainty with no further
-  padding but at its ``clk`` inputs, so its worst hold slack at FF is +7.9
-  ps (+7.3 ps flat), against +10.4 ps in release 1.0. The chip top's own
+  padding but at its ``clk`` inputs, so its worst hold slack at FF is +8.0
+  ps (+7.4 ps flat), against +10.4 ps in release 1.0. The chip top's own
   uncertainty and margin on the block's ports come on top of the views' arcs.
-- The 1.3 GHz grade's thinnest margin is flat setup at SS, +9.0 ps, on the
-  path from the time stamp fan-out's corner register ``ts_corner[2]`` to
-  ``g_link[7].u_enq_link.tile_enq_due``, whose launch and capture trees
-  share little of their path. The flat figure comes from the router's timer,
-  which reads such paths a few ps lower than the sign-off (+16.9 ps at the
-  block alone).
+- The 1.3 GHz grade's thinnest margin is flat setup at SS, +16.6 ps, on a
+  tile path between an entry's rank flop and a tree stage register, read by
+  the router's timer, which reads such paths a few ps lower than the
+  sign-off (+22.2 ps at the tile alone, +36.6 ps at the block alone).
+- The first ring word after a core reset can be taken one ring cycle after
+  the third ring edge that follows the rise of ``deq_credit_ready``, in
+  about one ring phase in forty, because the core-ready level reaches the
+  ring side's synchronizer within its setup time there (review R42).
+  Software that times its first access after a core reset should repeat a
+  refused word, as for any other refusal.
 - The tile's Liberty views are checked only through the block's sign-off,
   which times the tiles by them.
 - One set of RC rules serves every corner.

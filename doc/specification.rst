@@ -709,6 +709,7 @@ Release  Commit      Content
 1.2      c45913a     Register ERRORS as a change on the routed tile of release 1.1
 1.3      fc55d0b     ERRORS in the RTL, a new layout from it with the flow of 1.1
 2.0      d4a7d63     1.3 GHz grade, one layout signed off at 1.3 and 1.2 GHz
+2.1      3cc814b     Ring master's replies and power-up, new layout of the block
 =======  ==========  ============================================================
 
 Release 1.2 added the tile register ERRORS (section 4.1) to the frozen layout
