@@ -151,9 +151,11 @@ and every output with a 10 fF load.
 ====================
 
 The two domains are reset apart, as section 7 of the specification sets out.
-At power-up the two resets may come in any order and at any length that
-spans a rising edge of their clock, and ``ring_clk`` may stay stopped until
-after ``rst_n`` rises, or stop later while no ring access is open.
+At power-up the two resets may come in any order. ``rst_n`` must then stay
+low for at least 24 rising edges of ``clk`` (specification, section 7.2), and
+later core resets need only span a rising edge of ``clk``. ``ring_clk`` may
+stay stopped until after ``rst_n`` rises, or stop later while no ring access
+is open.
 ``ring_rst_n`` must stay low until ``ring_clk`` has run at power-up, since the
 ring port answers words as specified only after a ring reset that spans a
 rising edge of a running ``ring_clk``. What each
@@ -177,7 +179,8 @@ Ring access, core reset  The reply word comes back "not executed". An access in 
                          handled, and ``ring_in`` is then ignored. An access in flight ends
                          without a reply. The core side and all traffic are not affected.
 ``ring_rst_n`` rises     The first word is taken in the ring cycle that ends with the
-                         third rising edge of ``ring_clk``.
+                         third rising edge of ``ring_clk``, or up to two ring cycles later
+                         if the reset ended an open access.
 =======================  ==================================================================
 
 8 Scan

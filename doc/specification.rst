@@ -503,8 +503,14 @@ than the third edge.
 ``ring_clk`` may stop while no access is open, from power-up on, and the core
 side does not need it. At power-up the ring side's registers hold any value
 until it has been reset with its clock running, and the core launches nothing
-from them, so the two resets may come in any order and of any length, with
-``ring_clk`` running or stopped until after ``rst_n`` rises. The ring port
+from them, so the two resets may come in any order, with ``ring_clk``
+running or stopped until after ``rst_n`` rises. At power-up ``rst_n`` must
+stay low for at least 24 rising edges of ``clk``. The shift register that
+holds the ring's core-ready level low (section 7.1) has no reset, and it is
+full only 23 cycles after that level is first known low, at the fourth rising
+edge of ``clk`` after ``rst_n`` falls. After a shorter power-up reset the level
+can rise sooner than section 7.1 says, and a four-state simulation shows it
+unknown. Later core resets need only span a rising edge of ``clk``. The ring port
 answers words as specified only after a ring reset that spans a rising edge of
 a running ``ring_clk``, so ``ring_rst_n`` must stay low until ``ring_clk`` has
 run at power-up. A ring reset while ``ring_clk`` is stopped has no effect.
