@@ -220,6 +220,50 @@ bench-power-up:
 	  done; \
 	  exit $$status
 
+# -----------------------------------------------------------------------------
+# Tile sizes bench
+# -----------------------------------------------------------------------------
+# The tile at several values of ENTRIES, each filled to ENTRIES and drained.
+# The bench sets the parameter, which the sign-off's benches may not, so it
+# runs here. bench-sizes-bad runs it on a copy of the RTL whose slot count is
+# one bit short at 64 and 128 entries, and passes only when the bench fails
+# there with the misses that show it.
+SIZES_DIR     ?= $(BUILD_DIR)/tile-sizes
+SIZES_TB      := sched_tile_sizes_tb
+SIZES_LIST    ?= $(TILE_LIST)
+SIZES_BAD_DIR := $(BUILD_DIR)/tile-sizes-bad
+
+.PHONY: bench-sizes bench-sizes-bad
+bench-sizes:
+	@for file in $(SIZES_LIST) $(call list_files,$(SIZES_LIST)) tests/bench/$(SIZES_TB).sv; do \
+	  test -f $$file || { echo "bench-sizes: no $$file"; exit 1; }; \
+	done
+	@test -n "$(KIT_CELL_MODELS)" || { echo "bench-sizes: no cell models in $(KIT_CELL_DIR)"; exit 1; }
+	@rm -rf $(SIZES_DIR) && mkdir -p $(SIZES_DIR)
+	@python3 scripts/cell_models.py --models $(KIT_CELL_DIR) --out $(SIZES_DIR)/cells.v $(call list_files,$(SIZES_LIST))
+	@$(call verilate_command,$(SIZES_DIR)/obj,$(SIZES_LIST),$(KIT_CELL_MODELS) $(SIZES_DIR)/cells.v \
+	  tests/bench/$(SIZES_TB).sv,$(SIZES_TB)) > $(SIZES_DIR)/build.log 2>&1 || { tail -20 $(SIZES_DIR)/build.log; exit 1; }
+	@status=0; log=$(SIZES_DIR)/run.log; \
+	  timeout 300 $(SIZES_DIR)/obj/$(SIZES_TB) +period_ns=0.833 > $$log 2>&1 || true; \
+	  if $(call bench_verdict,$$log); then verdict=pass; else verdict=FAIL; status=1; fi; \
+	  grep -h '^size\|^BENCH' $$log | grep -v ': round\|: ENTRIES\|: after\|: ERRORS' || true; \
+	  echo "tile sizes bench: $$verdict"; \
+	  exit $$status
+
+bench-sizes-bad:
+	@rm -rf $(SIZES_BAD_DIR) && mkdir -p $(SIZES_BAD_DIR)
+	@cp -r rtl $(SIZES_BAD_DIR)/rtl
+	@patch -s -d $(SIZES_BAD_DIR) -p1 < tests/cases/tile_sizes_bad/count_bits.patch
+	@sed 's|^rtl/|$(SIZES_BAD_DIR)/rtl/|' $(TILE_LIST) > $(SIZES_BAD_DIR)/$(TILE).f
+	$(call expect_failure,$(SIZES_BAD_DIR)/bench.log,bench-sizes \
+	  SIZES_LIST=$(SIZES_BAD_DIR)/$(TILE).f SIZES_DIR=$(SIZES_BAD_DIR)/run,\
+	  '^size 64: MISS round A full: OCCUPANCY reads 0. expected 64' \
+	  '^size 64: MISS round B: a tile holding 64 entries returned 0 of 64' \
+	  '^size 128: MISS round A full: OCCUPANCY reads 0. expected 128' \
+	  '^size 160: 0 misses' '^tile sizes bench: FAIL')
+	@grep -h '^size .*MISS' $(SIZES_BAD_DIR)/bench.log | head -16
+	@echo "the tile sizes bench refused the slot count one bit short"
+
 .PHONY: bench-period bench-period-tile bench-period-top
 bench-period: bench-period-tile bench-period-top
 bench-period-tile:
@@ -279,7 +323,7 @@ tools-check:
 
 # The tile's chains are stitched again behind its clock tree, so CI traces
 # and shifts the chains of the routed netlists too
-ci: bench bench-power-up synth equiv-final $(LAYOUT_CI) slvt early ci-gate ci-scan
+ci: bench bench-power-up bench-sizes synth equiv-final $(LAYOUT_CI) slvt early ci-gate ci-scan
 
 .PHONY: ci-scan
 ci-scan: $(LAYOUT_CI)
@@ -297,7 +341,7 @@ ci-gate: $(LAYOUT_CI)
 # report. The project's own scripts follow the command, and the layouts are
 # compared with those of release 1.1, whose outline, pins and grid the chip
 # top holds.
-OWN_CHECKS ?= floorplan-check slvt route-gate scan-shift xcheck bench-power-up flat-timing clock-hierarchy ir-maps \
+OWN_CHECKS ?= floorplan-check slvt route-gate scan-shift xcheck bench-power-up bench-sizes flat-timing clock-hierarchy ir-maps \
               worst-paths \
               release-compare
 

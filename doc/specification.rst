@@ -702,6 +702,18 @@ and reads every writable tile register after the resets. The mutant runs
 cannot build such a bench, so ``make bench-power-up`` runs it at both
 periods.
 
+The block builds its tiles at the default ENTRIES alone, so the benches above
+never see a full tile of another size. A sixth testbench, at the tile's
+ports, builds the tile at 64, 65, 127, 128 and 160 entries: the ends of the
+range of section 1.1, the powers of two at which the slot count needs one
+bit more than the slot index, and the sizes next to them. Each tile is filled
+to ENTRIES by a sender that keeps the rule of section 5.2, once with send
+times ahead and once with descriptors due on arrival, is held full and idle
+for longer than the five cycles of section 5.4, and must then return every
+tag once, in rising rank. OCCUPANCY must read ENTRIES while the tile is full.
+The sign-off's benches may not set a parameter, so ``make bench-sizes`` runs
+it.
+
 14 Releases and Engineering Change
 ==================================
 
